@@ -272,7 +272,10 @@ Blocks and restarts
 The parser counts valid shot packets in blocks of four, as shots 0 to 3. A
 block is complete when its shot 3 packet ends correctly, and it is then
 processed as one unit. A discarded block is dropped whole, and the next valid
-shot packet is shot 0 of a new block.
+shot packet is shot 0 of a new block. A malformed packet or stray beats between
+the shot packets of a block leave the block alone. A write that cuts a shot
+packet counts one discarded block, and a shot header with ``in_tlast`` and no
+sample beats counts as one discarded block.
 
 The demodulator restarts after a core reset, after every valid configuration
 write, and at the first complete block after a discarded block. At a restart
@@ -290,8 +293,8 @@ reached with legal inputs.
 NCO
 ~~~
 
-Shot k after a restart (k = 4b + s for shot s of block b) has the phase
-``theta_k = k * step mod 2**24``. The upper nine bits ``a = theta_k[23:15]``
+Shot k after a restart (k = 4b + s for shot s of block b, counted without
+wrapping) has the phase ``theta_k = k * step mod 2**24``. The upper nine bits ``a = theta_k[23:15]``
 select the carrier from a quarter-wave table of 128 entries::
 
     T[j] = round(2047 * sin(2 * pi * (2 * j + 1) / 1024)),   j = 0 .. 127
@@ -365,7 +368,8 @@ without overflow. The step sent for the position is
 ``(phi - phi_prev) mod 65536``, where ``phi_prev`` is the phase that the same
 position produced four blocks earlier.
 
-Frames are sent for every block with p = 3 from block 11 after a restart on.
+Frames are sent for every block with p = 3 from block 11 after a restart on,
+also after the block counter wraps.
 The window completed in block 3 opened before the restart, and its phase is
 discarded. Block 7 gives each position its first phase, and block 11 the first
 step.
@@ -392,8 +396,8 @@ Every frame is a header beat followed by its data beats. The last beat has
      - 0x02
      - ``[23:16]`` packet type, ``[15:8]`` header bits ``[55:48]``, ``[0]``
        applied
-     - beat 1: ``[23:0]`` the value now in force (a tap sign-extended);
-       beat 2: ``[15:0]`` discarded blocks
+     - beat 1: ``[23:0]`` the value now in force (a tap sign-extended, 0
+       for a tap index of 32 or more); beat 2: ``[15:0]`` discarded blocks
    * - status response
      - 0x03
      - 0

@@ -1,0 +1,43 @@
+{
+  "top": "hdm",
+  "files": [
+    "rtl/hdm_sram.sv",
+    "rtl/hdm_clock_gate.sv",
+    "rtl/hdm_sync.sv",
+    "rtl/hdm_reset_sync.sv",
+    "rtl/hdm_sine_table.sv",
+    "rtl/hdm_ingest.sv",
+    "rtl/hdm_trace_store.sv",
+    "rtl/hdm_sequencer.sv",
+    "rtl/hdm_broadcast.sv",
+    "rtl/hdm_lane.sv",
+    "rtl/hdm_state_store.sv",
+    "rtl/hdm_arctan.sv",
+    "rtl/hdm_async_fifo.sv",
+    "rtl/hdm_framer.sv",
+    "rtl/hdm_raw_pipe.sv",
+    "rtl/hdm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "fabric_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "hdm_tb",
+    "files": ["tb/hdm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hdm_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/hdm_func.sdc"]},
+  "goal": {"figure": "bench_block_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and timing budgets. A second reading of the plan added cases C1 to
+C5. Each row gives the failing case, its severity, the fix that is now in the
+specification, and the testbench run (``+test=NAME``) or flow run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a restart the newer window of block 0 is seeded from whatever the
+       state SRAM holds, so the first phase and the first frame are wrong.
+     - serious
+     - The newer window starts from zero on shot 0 of every p = 0 block,
+       whatever the read returns.
+     - ``stale``; gate-level runs from random SRAM contents
+   * - R2
+     - Long output backpressure during ingest stops the trace SRAM writes,
+       because every SRAM enable was gated by the stall.
+     - serious
+     - A trace SRAM's enable is the ingest's write while the ingest owns the
+       bank. The ingest's write registers are never stalled.
+     - ``backpressure``
+   * - R3
+     - A held arctangent result is taken again by the framer in every stalled
+       cycle.
+     - serious
+     - The framer core side and the FIFO write are stalled with the
+       arctangent. Pointer synchronizers and the nearly-full flag are not.
+     - ``backpressure``
+   * - R4
+     - State word b is written twice in output blocks.
+     - serious
+     - Both words carry a phase slot. In a p = 3 block the completed field is
+       written once, after the arctangent. Ordinary writes mask the slots.
+     - assertion in the state store, in every run
+   * - R5
+     - A configuration write waits for the drain, which is itself a stall,
+       so the write and its restart are lost.
+     - serious
+     - The ingest holds the write in a pending register, which keeps the
+       processing side awake, and the write is applied in an unstalled cycle.
+     - ``config``
+   * - R6
+     - After a core reset in mid-packet the parser takes a sample beat as a
+       header and may reconfigure the block.
+     - serious
+     - Headers are marked by ``in_tuser``, and after a reset or a malformed
+       packet the parser drops beats up to the next header.
+     - ``core_reset``
+   * - R7
+     - A reset asserted asynchronously into the running domain changes the
+       FIFO pointers inside the capture window of the stall copies.
+     - serious
+     - Each reset reaches the other domain through a synchronizer that
+       asserts and releases on that domain's clock.
+     - ``reset_length``
+   * - R8
+     - A fabric reset mid-frame leaves a frame without its header, and a core
+       reset leaves one without ``out_tlast``.
+     - serious
+     - After a fabric reset the core side drops the rest of the frame. After a
+       core reset the fabric side closes the frame with an abort beat.
+     - ``core_reset``, ``fabric_reset``, stream checker in every run
+   * - R9
+     - Configuration writes get no answer.
+     - serious
+     - Every write gets a response frame with the value in force.
+     - ``config``
+   * - R10
+     - A status response placed by backpressure rather than by the stream,
+       and responses piling up.
+     - minor
+     - Responses follow stream-defined blocks, and at most one is pending.
+     - ``backpressure``, ``config``
+   * - R11
+     - A 0.5 ns SRAM clock advance leaves SRAM input hold short by 0.19 ns.
+     - minor
+     - The SRAM clocks lead by about 0.9 ns, with delay cells where needed.
+     - hold at both corners after the clock tree (not yet run)
+   * - R12
+     - The read-path budget used a non-scan flop's setup.
+     - minor
+     - The budget uses ``sg13g2_sdfrbpq_1`` and leaves 1.61 ns for the wire.
+     - slow-corner setup after the clock tree (not yet run)
+   * - R13
+     - A shot packet with one beat too many wraps the trace address.
+     - minor
+     - N is a multiple of 8 from 8 to 1,024 and a wrong-length packet
+       discards its block.
+     - ``malformed``, ``limits``
+   * - R14
+     - With the obvious scaling no saturation can be reached.
+     - minor
+     - The binary points of the interface specification make each one
+       reachable.
+     - ``saturation``
+   * - C1
+     - A discarded block leaves a gap of four shots in the carrier, while the
+       windows and the NCO carry on as if nothing were missing.
+     - serious
+     - The first complete block after a discard restarts the demodulator, and
+       the next valid shot is shot 0 of a new block.
+     - ``malformed``
+   * - C2
+     - A fabric reset with a nearly full FIFO is not seen by the core side,
+       whose registers are all stalled.
+     - serious
+     - The write pointer and the cut-frame state run on the ungated clock, and
+       the clear acts on them during a stall.
+     - ``fabric_reset``
+   * - C3
+     - A status read that holds ``in_tready`` until the block is processed
+       stops the ingest for a whole block time at 200 kHz.
+     - serious
+     - The status read is tagged with the last complete block and the ingest
+       keeps accepting shots.
+     - ``workload``, ``config``
+   * - C4
+     - The abort beat cannot be told from data.
+     - serious
+     - ``out_tuser`` marks the abort beat.
+     - ``core_reset``
+   * - C5
+     - After a core reset the cleared write pointer can reach the read side
+       ahead of the clear.
+     - serious
+     - Three synchronizer stages on the pointer against two on the clear, and
+       the clear blocks loading an output beat in its cycle.
+     - ``reset_length``
