@@ -1,0 +1,46 @@
+# Placement
+
+set start_def build/flow/floorplan.def
+source flow/setup.tcl
+source flow/scan.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+hold_scan_nets 1
+
+# Place globally
+global_placement -timing_driven -density 0.6
+write_def build/flow/global_place.def
+
+# Stitch the chains and buffer the shift enable
+stitch_scan_chains
+buffer_scan_enable
+
+# Buffer every port
+# Ports under case analysis are passed over by buffer_ports, so test_mode gets
+# its buffer by hand. The scan_en port already drives only its tree.
+buffer_ports -buffer_cell sg13g2_buf_4
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Time the placement at the slow corner
+# The clocks are still ideal, so the SRAM clock advance of the tree is not
+# counted yet.
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > build/flow/place_setup.rpt
+foreach clock {core_clk fabric_clk} {
+    set path [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+    puts [format "place: %s worst setup slack %.3f ns" $clock [get_property $path slack]]
+}
+report_tns -digits 3
+
+# Save the stage
+write_def build/flow/place.def
+write_db build/flow/place.odb
+puts "place: wrote build/flow/place.def"

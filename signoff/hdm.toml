@@ -1,0 +1,74 @@
+include = "signoff/hdm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/hdm.v"
+def = "build/flow/place.def"
+
+# The layout is drawn on the kit's own LEF, whose via rules its DEF names
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hdm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdm_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan chain ends, a quarter of the period in each mode
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# Functional ports keep their budgets while shifting
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["raw_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["raw_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
