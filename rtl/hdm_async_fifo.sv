@@ -61,9 +61,9 @@ module hdm_async_fifo (
         .q       (read_side_in_reset)
     );
 
-    // Delay the write-side clear two cycles behind the nearly-full flag. The flag
-    // raises the stall one cycle later, so the clear only ever meets stalled cycles
-    // and no write is lost or half done when the pointer returns to zero.
+    // Delay the write-side clear by two cycles. The nearly-full flag rises first and
+    // reaches every stall copy one cycle later, so the clear meets only stalled
+    // cycles and never a write.
     always_ff @(posedge write_clock or negedge write_reset_n) begin
         if (!write_reset_n) begin
             clear_delay <= 2'b11;

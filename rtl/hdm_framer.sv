@@ -39,7 +39,7 @@ module hdm_framer (
     localparam logic [7:0] FRAME_STEPS = 8'h01;
     localparam logic [7:0] FRAME_STATUS = 8'h03;
 
-    // Stall copy and clock gate
+    // Copy the stall and gate the clock
     logic stall;
     logic gated_clock;
 
@@ -82,7 +82,7 @@ module hdm_framer (
     logic dropping;
     logic fifo_clear;
 
-    // Choose the next beat
+    // Choose the next beat. A response never starts inside a step frame.
     logic        pair_ready;
     logic        select_response;
     logic        select_header;
@@ -113,7 +113,7 @@ module hdm_framer (
         end
     end
 
-    // Collect steps, positions 8r+i and 8r+4+i arrive one cycle apart
+    // Collect steps (positions 8r+i and 8r+4+i arrive one cycle apart)
     always_ff @(posedge gated_clock) begin
         if (step_valid) begin
             step_slot[step_position[2:0]] <= step_value;
@@ -233,7 +233,7 @@ module hdm_framer (
         end
     end
 
-    // FIFO
+    // Cross to the fabric clock
     logic [32:0] read_data;
     logic        read_valid;
     logic        read_enable;
@@ -254,7 +254,7 @@ module hdm_framer (
         .read_clear        (read_clear)
     );
 
-    // Output register on the fabric clock
+    // Drive the output register
     logic register_free;
     logic loaded_open;
     logic abort_pending;

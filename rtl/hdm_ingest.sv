@@ -63,7 +63,7 @@ module hdm_ingest (
     logic [7:0]  invalid_writes;
     logic [15:0] complete_blocks;
 
-    // Beat decode
+    // Decode the beat
     logic        accept;
     logic [7:0]  packet_type;
     logic        header;
@@ -108,7 +108,7 @@ module hdm_ingest (
         endcase
     end
 
-    // Shot outcome
+    // Judge the shot packet
     logic shot_end;
     logic empty_shot;
     logic short_shot;
@@ -127,7 +127,7 @@ module hdm_ingest (
     assign discard_twice = cut & empty_shot;
     assign block_complete = shot_end & (shot_index == 2'd3);
 
-    // Counter updates
+    // Update the counters
     logic [15:0] discarded_blocks_next;
     logic [15:0] malformed_packets_next;
     logic [15:0] discarded_beats_next;
@@ -141,22 +141,23 @@ module hdm_ingest (
     assign invalid_writes_next = invalid_writes + {7'd0, write_header & ~value_valid};
     assign complete_blocks_next = complete_blocks + {15'd0, block_complete};
 
-    // Pending packets
+    // Hold pending packets
+    logic status_accepted;
+    logic status_busy;
     logic block_ready_next;
     logic write_pending_next;
     logic write_held_next;
-    logic status_pending_next;
     logic status_held_next;
-    logic status_load;
+    logic status_start;
 
+    assign status_busy = status_pending | status_accepted;
     assign block_ready_next = block_complete | (block_ready & ~block_taken);
-    assign write_held_next = (write_held | write_header) & status_pending;
-    assign write_pending_next = (write_pending & ~write_done) | ((write_held | write_header) & ~status_pending);
-    assign status_held_next = (status_held | status_header) & status_pending;
-    assign status_load = (status_held | status_header) & ~status_pending;
-    assign status_pending_next = (status_pending & ~status_done) | status_load;
+    assign write_held_next = (write_held | write_header) & status_busy;
+    assign write_pending_next = (write_pending & ~write_done) | ((write_held | write_header) & ~status_busy);
+    assign status_held_next = (status_held | status_header) & status_busy;
+    assign status_start = (status_held | status_header) & ~status_busy;
 
-    // Parser registers
+    // Advance the parser
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             in_tready <= 1'b0;
@@ -186,8 +187,10 @@ module hdm_ingest (
                 shot_index <= shot_index + 2'd1;
             end
 
-            // Restart after a discarded block
-            if (discard_block) begin
+            // Restart after a discarded block, unless a valid write restarts first
+            if (write_header & value_valid) begin
+                restart_due <= 1'b0;
+            end else if (discard_block) begin
                 restart_due <= 1'b1;
             end else if (block_complete) begin
                 restart_due <= 1'b0;
@@ -195,7 +198,7 @@ module hdm_ingest (
         end
     end
 
-    // Status counters
+    // Keep the status counters
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             discarded_blocks <= 16'd0;
@@ -212,7 +215,7 @@ module hdm_ingest (
         end
     end
 
-    // Block hand-over
+    // Offer the block
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             block_ready <= 1'b0;
@@ -225,7 +228,7 @@ module hdm_ingest (
         end
     end
 
-    // Configuration write
+    // Hold the configuration write
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             write_pending <= 1'b0;
@@ -246,29 +249,32 @@ module hdm_ingest (
         end
     end
 
-    // Status read, loaded with the counters that include this beat
+    // Take the status snapshot one cycle after the header. The counters then hold
+    // the header beat's own effect and nothing later.
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
+            status_accepted <= 1'b0;
             status_pending <= 1'b0;
             status_held <= 1'b0;
             status_tag <= 16'd0;
             status_snapshot <= 80'd0;
         end else begin
-            status_pending <= status_pending_next;
+            status_accepted <= status_start;
+            status_pending <= (status_pending & ~status_done) | status_accepted;
             status_held <= status_held_next;
-            if (status_load) begin
-                status_tag <= complete_blocks_next;
-                status_snapshot[79:64] <= discarded_blocks_next;
-                status_snapshot[63:48] <= malformed_packets_next;
-                status_snapshot[47:32] <= discarded_beats_next;
-                status_snapshot[31:24] <= invalid_writes_next;
+            if (status_accepted) begin
+                status_tag <= complete_blocks;
+                status_snapshot[79:64] <= discarded_blocks;
+                status_snapshot[63:48] <= malformed_packets;
+                status_snapshot[47:32] <= discarded_beats;
+                status_snapshot[31:24] <= invalid_writes;
                 status_snapshot[23:16] <= 8'd0;
-                status_snapshot[15:0] <= complete_blocks_next;
+                status_snapshot[15:0] <= complete_blocks;
             end
         end
     end
 
-    // Corner-turn write, beat k of shot s to lane k mod 2 at 128 s + floor(k/2)
+    // Write beat k of shot s to lane k mod 2 at 128 s + floor(k/2)
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             trace_write <= 1'b0;

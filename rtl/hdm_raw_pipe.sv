@@ -20,7 +20,7 @@ module hdm_raw_pipe (
     logic         stage2_valid;
     logic         stage2_last;
 
-    // Stage 1 (west edge)
+    // Capture at the west edge
     always_ff @(posedge core_clk) begin
         stage1_data <= raw_in_data;
     end
@@ -35,7 +35,7 @@ module hdm_raw_pipe (
         end
     end
 
-    // Stage 2 (east edge)
+    // Repeat at the east edge
     always_ff @(posedge core_clk) begin
         stage2_data <= stage1_data;
     end

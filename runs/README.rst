@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is a layout run that decided something. Slacks are at the slow corner
+with 5% OCV and the specification's uncertainty, in ns. Before the clock tree
+they are taken with ideal clocks. The records beside this table give the
+failing paths, the diagnosis and the fix of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Core WNS
+     - Fabric WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - 39d32ec
+     - placement
+     - +0.671
+     - +3.132
+     - 0
+     - -0.687 (ideal clocks)
+     - not routed
+     - not routed
+     - 741,954
+     - ``placement-trial.rst``
