@@ -250,6 +250,14 @@ cells (7,000 flops at 63.5 um2 and 26,000 other cells at about 11 um2) and
 1.20 mm2 of SRAM (8 x 150,102 um2), so 1.92 / 0.52 = 3.7 mm2 of core, about
 2,430 x 1,520 um.
 
+The first full-size synthesis (``make synth``, commit 39d32ec) gives 34,446
+logic cells, buffers and ties aside, and 6,529 registers, 4% over the plan's
+33,000 cells. The planned size is corrected to 34,400 logic cells. With every
+flop counted as its scan twin the cells take 696,205 um2, and with the SRAMs'
+1,200,819 um2 at 52% the core is 3,648,000 um2. At 1.6:1 that gives a core of
+2,418.7 x 1,508.2 um. The outline is set from the frozen RTL's synthesis in the
+same way.
+
 From south to north:
 
 .. list-table::
