@@ -20,24 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "fabric_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hdm_tb",
-    "files": ["tb/hdm_tb.sv"],
+    "files": [
+      "tb/hdm_stream_checker.sv",
+      "tb/hdm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=config",
+      "+test=limits",
+      "+test=malformed",
+      "+test=saturation",
+      "+test=stale",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_length +seed=1",
+      "+test=raw_pipe"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hdm_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/hdm_func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hdm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
