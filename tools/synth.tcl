@@ -30,7 +30,8 @@ set_keep_registers
 read_slang -top hdm {*}$rtl
 read_sdc -read_dir /opt/signoff constraints/hdm_func.sdc
 
-synthesize
+# Keep the inner stages beside the netlist as hints for the equivalence check
+synthesize -stages [file dirname $netlist]/stages
 report_results
 report_cell_usage
 write_netlist $netlist

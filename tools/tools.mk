@@ -8,9 +8,18 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout: one flow script a stage
 LAYOUT = laypnr -threads $(THREADS) -exit
 
-# Simulation and equivalence
+# Clock tree options of the layout tool
+# With -latency_as_skew the tree builder turns a latency set on a clock pin
+# into a branch that leads the registers by that much, and drops the setting.
+export CTS_OPTIONS := -latency_as_skew
+
+# Simulation
 SIMULATE = poppy sim --threads $(THREADS)
-PROVE = eqcheck --threads $(THREADS) --config
+
+# Equivalence: synthesis netlist for its stages, netlist, work folder, RTL files
+# The thread count goes into the job file, since eqcheck refuses --threads
+# beside --config.
+EQUIVALENCE = bash tools/equivalence.sh $(THREADS)
 
 # Pictures come from the open tools
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
