@@ -34,7 +34,7 @@ build/stamps/floorplan.sha256: $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.t
 	$(stamp)
 
 build/stamps/place.sha256: build/flow/floorplan.def $(SDC) flow/setup.tcl flow/scan.tcl \
-		flow/place.tcl tools/tools.mk FORCE
+		flow/place.tcl flow/checks.tcl tools/tools.mk FORCE
 	$(stamp)
 
 build/stamps/picture.sha256: build/flow/place.def flow/picture.tcl tools/tools.mk FORCE
@@ -58,5 +58,88 @@ runs/placed.png: build/stamps/picture.sha256
 	$(PICTURE) flow/picture.tcl 2>&1 | tee build/flow/picture.log
 	convert build/flow/placed.png -colors 32 -set comment "make picture, from build/flow/place.def" PNG8:$@
 
+# Clock tree, routing and layout
+.PHONY: cts route gds routed-picture
+
+cts: build/flow/cts.def
+route: build/flow/route.def
+gds: build/flow/hdm.gds
+routed-picture: runs/routed.png
+
+build/stamps/cts.sha256: build/flow/place.def $(SDC) flow/corners.tcl flow/cts.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/route.sha256: build/flow/cts.def $(SDC) flow/corners.tcl flow/route.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/gds.sha256: build/flow/route.def flow/gds.py FORCE
+	$(stamp)
+
+build/stamps/routed-picture.sha256: build/flow/route.def flow/route_picture.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/flow/cts.def: build/stamps/cts.sha256
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee build/flow/cts.log
+
+build/flow/route.def: build/stamps/route.sha256
+	$(LAYOUT) flow/route.tcl 2>&1 | tee build/flow/route.log
+
+# Merge the kit's cell and SRAM layouts into the routed DEF
+build/flow/hdm.gds: build/stamps/gds.sha256
+	python3 flow/gds.py build/flow/route.def $@ 2>&1 | tee build/flow/gds.log
+
+runs/routed.png: build/stamps/routed-picture.sha256
+	$(PICTURE) flow/route_picture.tcl 2>&1 | tee build/flow/route_picture.log
+	convert build/flow/routed.png -colors 32 -set comment "make routed-picture, from build/flow/route.def" PNG8:$@
+
+# Checks
+.PHONY: ci model-test cases bench mutants equivalence early floorplan-check
+
+ci: model-test cases bench mutants place equivalence early floorplan-check
+	@echo "ci: $(words $^) passed, 0 failed"
+
+model-test:
+	python3 model/test_model.py
+
+# Regenerate the vectors and the sine table, which must equal the committed files
+cases:
+	python3 model/gen_cases.py
+	python3 model/gen_sine_table.py
+	git diff --exit-code --stat -- tests/cases rtl/hdm_sine_table.sv
+	@new=$$(git ls-files --others --exclude-standard -- tests/cases); \
+	if [ -n "$$new" ]; then echo "cases: files not in the repository:"; echo "$$new"; exit 1; fi
+	@echo "cases: vectors and sine table match the model"
+
+# Sign-off runs
+# Each run has its own folder, which it empties first. A run passes on exit 0
+# with a verdict of PASS, PARTIAL or OPEN, and PARTIAL is the best that an
+# --only or --early run can reach. FAIL and ERROR exit non-zero, and a run
+# that ends without a verdict fails too.
+SIGNOFF = signoff run signoff/hdm.toml -j $(THREADS)
+
+define signoff_run
+@mkdir -p build/signoff
+$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$@ 2>&1 | tee build/signoff/$@.log
+@grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\) ' build/signoff/$@.log || { echo "$@: no passing verdict"; exit 1; }
+endef
+
+bench: SIGNOFF_ARGS = --only lock,design,bench
+mutants: SIGNOFF_ARGS = --only mutants
+early: SIGNOFF_ARGS = --early build/flow/place.def
+
+bench mutants:
+	$(signoff_run)
+
+early: build/flow/place.def
+	$(signoff_run)
+
+# Prove the placed netlist equal to the RTL
+equivalence: build/flow/place.def
+	$(EQUIVALENCE) $(NETLIST) build/flow/place.v build/equivalence $(RTL) 2>&1 | tee build/equivalence.log
+
+# Hold the placed design to the floorplan and scan plan
+floorplan-check: build/flow/place.def
+	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee build/flow/floorplan_check.log
+
 clean:
-	rm -rf build/synth build/flow build/stamps
+	rm -rf build/synth build/flow build/stamps build/equivalence build/equivalence.log

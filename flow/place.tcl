@@ -1,7 +1,9 @@
 # Placement
 
 set start_def build/flow/floorplan.def
-source flow/setup.tcl
+
+# Read the design and keep the messages for the checks
+tee -variable setup_messages {source flow/setup.tcl}
 source flow/scan.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 hold_scan_nets 1
@@ -20,6 +22,13 @@ buffer_scan_enable
 buffer_ports -buffer_cell sg13g2_buf_4
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 \
     -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Join the supply pins of the new cells
+# The connection rules of the floorplan do not travel in DEF, and the scan
+# enable buffers are made in the database, where no rule reaches them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
@@ -43,4 +52,7 @@ report_tns -digits 3
 # Save the stage
 write_def build/flow/place.def
 write_db build/flow/place.odb
+write_verilog build/flow/place.v
 puts "place: wrote build/flow/place.def"
+
+source flow/checks.tcl
