@@ -123,7 +123,7 @@ $(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$@ 2>&1 | tee build/signoff/$@.lo
 @grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\) ' build/signoff/$@.log || { echo "$@: no passing verdict"; exit 1; }
 endef
 
-bench: SIGNOFF_ARGS = --only lock,design,bench
+bench: SIGNOFF_ARGS = --only lock,design,bench,coverage
 mutants: SIGNOFF_ARGS = --only mutants
 early: SIGNOFF_ARGS = --early build/flow/place.def
 
