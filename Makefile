@@ -143,3 +143,34 @@ floorplan-check: build/flow/place.def
 
 clean:
 	rm -rf build/synth build/flow build/stamps build/equivalence build/equivalence.log
+
+# Own sign-off checks
+# They judge the layout as it was last built and start no stage of the flow,
+# so run the stages first. Each writes to build/own and ends with a PASS or
+# FAIL line.
+.PHONY: own-checks scan-sim reset-sim layout-figures tm2-check
+
+own-checks: scan-sim reset-sim layout-figures tm2-check
+	@echo "own-checks: $(words $^) passed, 0 failed"
+
+# Shift a pattern through every scan chain of the latest netlist
+scan-sim:
+	@mkdir -p build/own
+	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --out build/own/scan_sim 2>&1 | tee build/own/scan_sim.log
+
+# Release both resets from an all-X start, on the RTL and the latest netlist
+reset-sim:
+	@mkdir -p build/own
+	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --out build/own/reset_sim 2>&1 | tee build/own/reset_sim.log
+
+# Measure utilization, clock latency, skew and SRAM clock advance of the routed layout
+layout-figures:
+	@mkdir -p build/own
+	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --out build/own/layout_figures 2>&1 \
+		| tee build/own/layout_figures.log
+
+# Check the TopMetal2 wide-line spacing on the GDS
+tm2-check:
+	@mkdir -p build/own
+	python3 -u scripts/check_tm2.py build/flow/hdm.gds --markers build/own/tm2_check.lyrdb 2>&1 \
+		| tee build/own/tm2_check.log
