@@ -174,3 +174,15 @@ tm2-check:
 	@mkdir -p build/own
 	python3 -u scripts/check_tm2.py build/flow/hdm.gds --markers build/own/tm2_check.lyrdb 2>&1 \
 		| tee build/own/tm2_check.log
+
+# Full sign-off
+# Rebuilds the layout to GDS, runs the sign-off command on it and then the own
+# checks. The verdict line decides: PASS signs off, OPEN leaves every miss on
+# the pending list, FAIL and ERROR stop make.
+.PHONY: signoff
+
+signoff: build/flow/hdm.gds
+	@mkdir -p build/signoff
+	signoff run signoff/hdm.toml -j $(THREADS) 2>&1 | tee build/signoff/hdm.log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm.log || { echo "signoff: no passing verdict"; exit 1; }
+	$(MAKE) own-checks

@@ -100,6 +100,26 @@ proc pin_net {iterm name} {
     return $net
 }
 
+# Whether a flop may end a chain
+# The last flop drives scan_out in functional mode too, so it must have a
+# reset, or the port is unknown after reset. The first stage of a synchronizer
+# would carry a metastable value to the port.
+proc chain_end_allowed {inst} {
+    if {[regexp {\.stage\\?\[0\\?\]} [$inst getName]]} {
+        return 0
+    }
+    set reset [[$inst findITerm RESET_B] getNet]
+    if {$reset eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$reset getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Stitch the chains by location
 # Chains 0 to 6 cut the core flops into equal runs of one serpentine over the
 # die, and chain 7 takes the fabric flops. No chain may end on the first stage
@@ -127,10 +147,13 @@ proc stitch_scan_chains {} {
     set chain 0
     foreach flops $chains {
         set end [expr {[llength $flops] - 1}]
-        while {$end > 0 && [regexp {\.stage\\?\[0\\?\]} [[lindex $flops $end] getName]]} {
-            set flops [lreplace $flops $end-1 $end [lindex $flops $end] [lindex $flops $end-1]]
+        while {$end >= 0 && ![chain_end_allowed [lindex $flops $end]]} {
             incr end -1
         }
+        if {$end < 0} {
+            error "scan: chain $chain has no flop that may end it"
+        }
+        set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
 
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set previous [$scan_in getNet]
@@ -205,7 +228,7 @@ proc buffer_scan_enable {} {
         foreach group [split_by_location $sinks] {
             set name scan_en_buffer_${level}_[incr count]
             set buffer [odb::dbInst_create $block $buffer_master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block scan_en_branch_${level}_$count]
             set x 0
             set y 0
             foreach pin $group {
