@@ -201,7 +201,10 @@ The clocks are asynchronous in both modes, and hold uncertainty is 50 ps. In
 ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1. Capture runs at the
 shift clock with ``scan_en`` low, so its paths are the functional ones at 40 ns
 and ``func`` covers them. Scan is full, in eight chains: chains 0 to 6 carry the
-core domain and chain 7 the fabric domain, so no chain changes clock. Clock
+core domain and chain 7 the fabric domain, so no chain changes clock. The
+chains are stitched by location after global placement. Each ends on a flop
+with a reset, so ``scan_out`` is known after reset in functional mode, and never
+on the first stage of a synchronizer. Clock
 gates take ``scan_en`` on their test enable. The SRAMs' BIST inputs are tied
 off.
 
@@ -311,8 +314,11 @@ Metal5 and TopMetal1 above the SRAMs stay with the power grid.
 The power grid carries VDD and VSS, with the SRAMs' VDDARRAY! on VDD: Metal1
 follow-pins on the rows, Metal5 horizontal straps across the whole core (over
 the SRAMs they cross the macros' Metal4 supply pins) and TopMetal1 vertical
-straps, which are the block's supply pins for the chip grid. Nothing is drawn
-on TopMetal2. Static drop is at most 3% on each rail.
+straps, which are the block's supply pins for the chip grid. Metal5 runs
+parallel to the follow-pins, so short Metal4 straps every 50 um in the logic
+areas tie the follow-pins up to Metal5. The SRAMs block Metal4, which cuts
+these straps at every macro. Nothing is drawn on TopMetal2. Static drop is at
+most 3% on each rail.
 
 Timing budget
 -------------
