@@ -78,3 +78,36 @@ name = ["out_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# Clock-domain crossings, all inside the output FIFO and the reset logic
+[[crossing]]
+scheme = "synchroniser"
+from = ["framer.fifo.read_gray", "framer.fifo.write_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers, three stages each, so a pointer never reaches the other side ahead of its clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_sync.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released by its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["fabric_reset_sync.stage"]
+modes = ["func"]
+reason = "fabric reset pin, asserted asynchronously and released by its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_sync.stage[1]", "fabric_reset_sync.stage[1]"]
+modes = ["func"]
+reason = "each domain's reset reaches the other side's FIFO clear through a synchronizer that asserts and releases on that side's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["framer.fifo.memory"]
+to = ["framer.loaded_open", "framer.out_tdata", "framer.out_tlast"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
