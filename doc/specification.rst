@@ -358,3 +358,13 @@ they cross the die in one cycle and fan out to the multipliers in the next.
 A block takes 2,048 cycles at N = 1,024, plus about 6 cycles to read the first
 group and about 40 to drain the lanes and the arctangent, about 2,094 against
 the specification's limit of 2,200.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dcf2c98. Its synthesis with scan flops gives
+696,240 um2 of standard cells, and the eight SRAMs take 1,200,819 um2. At 52%
+starting utilization and 1.6:1 that sets the core at 2,418.72 x 1,508.22 um
+(399 rows of 5,039 sites) and the die at 2,438.88 x 1,530.90 um. An RTL change
+after the freeze needs a reason from a report, a review finding or a failing
+test, written in its commit.

@@ -31,3 +31,25 @@ failing paths, the diagnosis and the fix of each run.
      - not routed
      - 741,954
      - ``placement-trial.rst``
+   * - R1
+     - c0a4480
+     - sign-off, FAIL in 9 checks
+     - +0.843
+     - not read
+     - 0
+     - +0.128 (fast)
+     - 0
+     - 0
+     - 761,495
+     - ``route-first.rst``, ``signoff-first.txt``
+   * - S2
+     - 0385bea
+     - sign-off, PASS
+     - +1.050
+     - +3.385
+     - 0
+     - +0.125 (fast)
+     - 0
+     - 0
+     - 763,768
+     - ``signoff-pass.txt``
