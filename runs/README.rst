@@ -42,6 +42,17 @@ failing paths, the diagnosis and the fix of each run.
      - 0
      - 761,495
      - ``route-first.rst``, ``signoff-first.txt``
+   * - S1
+     - 6a9f77e
+     - sign-off, FAIL in crossings and record
+     - +1.050
+     - +3.385
+     - 0
+     - +0.125 (fast)
+     - 0
+     - 0
+     - 763,768
+     - ``signoff-crossings.rst``
    * - S2
      - 0385bea
      - sign-off, PASS
