@@ -87,12 +87,12 @@ it.
      - A 0.5 ns SRAM clock advance leaves SRAM input hold short by 0.19 ns.
      - minor
      - The SRAM clocks lead by about 0.9 ns, with delay cells where needed.
-     - hold at both corners after the clock tree (not yet run)
+     - hold at both corners after routing, sign-off run S2
    * - R12
      - The read-path budget used a non-scan flop's setup.
      - minor
      - The budget uses ``sg13g2_sdfrbpq_1`` and leaves 1.61 ns for the wire.
-     - slow-corner setup after the clock tree (not yet run)
+     - slow-corner setup after routing, sign-off run S2
    * - R13
      - A shot packet with one beat too many wraps the trace address.
      - minor
@@ -125,7 +125,7 @@ it.
      - serious
      - The status read is tagged with the last complete block and the ingest
        keeps accepting shots.
-     - ``workload``, ``config``
+     - ``config``, ``backpressure``
    * - C4
      - The abort beat cannot be told from data.
      - serious
