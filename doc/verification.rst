@@ -1,0 +1,99 @@
+Verification
+============
+
+The block is verified against a bit-exact Python model (``model/``), which
+writes the vector sets in ``tests/cases/``. The self-checking testbench
+``tb/hdm_tb.sv`` drives each case's input stream and compares every output
+beat, while a stream checker holds ``out_*`` to the AXI4-Stream rules and to
+the frame format of the interface specification. The sign-off command runs the
+testbench on the RTL and on both netlists, measures coverage and draws
+mutants.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - N = 1,024 at the 200 kHz pulse rate, bit-exact frames, the
+       ``block_cycles`` figure and the activity for power
+   * - ``backpressure``, seeds 1 and 2
+     - random ``out_tready`` with long low stretches, output equal to the
+       unstalled expectation, then back-to-back status reads and writes under
+       a full FIFO
+   * - ``config``
+     - writes, invalid writes, a write inside a block, status reads, restarts
+   * - ``limits``
+     - N = 8, 16 and 1,016
+   * - ``malformed``
+     - stray beats, unknown types, short, cut and long shot packets, the
+       restart after a discarded block
+   * - ``saturation``
+     - every narrowing saturates in both directions, with exact boundary
+       values at the 18-bit narrowing
+   * - ``stale``
+     - a restart over state SRAMs that hold large old sums
+   * - ``core_reset``, ``fabric_reset``
+     - each reset alone in mid-packet and mid-frame, an access in the first
+       cycle after release, the abort beat, the drop of a cut frame
+   * - ``reset_length``
+     - each reset at its 100 ns minimum, alone and together, from a random
+       start, swept over a transfer between the clocks
+   * - ``raw_pipe``
+     - exactly two cycles from ``raw_in_*`` to ``raw_out_*``, low in reset
+
+The state store carries an assertion, active in simulation only, that each
+state SRAM is written exactly once per position and block.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+   * - scan shift of a 64-bit pattern through each of the eight chains of
+       the final netlist
+     - ``scan-sim``
+   * - four-state release of both resets at their minimum length, with no
+       control output unknown afterwards, on the RTL and the final netlist
+     - ``reset-sim``
+   * - utilization, clock latency and skew at both corners, SRAM clock
+       advance
+     - ``layout-figures``
+   * - TopMetal2 wide-line spacing (TM2.bR) on the GDS
+     - ``tm2-check``
+   * - floorplan and scan plan of the placed design
+     - ``floorplan-check``
+
+Each was seen to fail on a bad input: a broken chain, a removed reset, a
+layout without its clock tree, two wide TopMetal2 bars 3 um apart, and a DEF
+with a rotated SRAM, a moved pin, a cut chain or a TopMetal2 pin.
+
+Known gaps
+----------
+
+- Two mutants survive. The read pointer's reset in the FIFO is cleared by the
+  fabric clear at the first fabric edge inside any reset of the minimum
+  length, and the response select term cannot change while a response and a
+  step frame never overlap. Both were argued from the design and probed in
+  simulation, not proved.
+- A second state write of a position with the phase slot masked changes
+  nothing at the ports. Only the state store's assertion catches it.
+- The simulations have no synchronizer delay, so a fault that needs a
+  metastable first stage (an asynchronous clear instead of a synchronized
+  one) cannot show. The crossings check judges structure only.
+- The CORDIC of the specification keeps no guard bits. Its error is at most
+  3.79 LSB for vectors of magnitude 32,768 and more, and grows for small
+  vectors.
+- The equivalence of the final netlist to the RTL rests on random cycles for
+  421 of 22,022 compare points in the arctangent.
+- The kit's extra DRC rules, the density rules and the stricter antenna deck
+  at the SRAM edges were not run. The SRAMs are black boxes in DRC and LVS.
+- The static IR drop assumes ideal supplies at every TopMetal1 pin shape.
+- Signal routes cross the SRAM rows on Metal5 and TopMetal1 (90,891 um on
+  TopMetal1), which the floorplan meant to keep for the power grid.
