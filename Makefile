@@ -142,7 +142,7 @@ floorplan-check: build/flow/place.def
 	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee build/flow/floorplan_check.log
 
 clean:
-	rm -rf build/synth build/flow build/stamps build/equivalence build/equivalence.log
+	rm -rf build/synth build/flow build/stamps build/equivalence build/equivalence.log build/handoff
 
 # Own sign-off checks
 # They judge the layout as it was last built and start no stage of the flow,
@@ -186,3 +186,70 @@ signoff: build/flow/hdm.gds
 	signoff run signoff/hdm.toml -j $(THREADS) 2>&1 | tee build/signoff/hdm.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm.log || { echo "signoff: no passing verdict"; exit 1; }
 	$(MAKE) own-checks
+
+# Hand-off views
+# Built from the routed layout for the chip's top level. Each timing view is
+# written in a session with only its own corner loaded, since with both loaded
+# the fast view gets the slow delays and hides hold misses at the top.
+.PHONY: handoff handoff-check
+
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := hdm.gds hdm.lef hdm.v hdm_slow.lib hdm_fast.lib hdm_slow.spef hdm_fast.spef \
+	hdm_func.sdc hdm_shift.sdc hdm_pin_order.txt
+HANDOFF_SDC := build/flow/handoff_views.sdc
+
+handoff: build/handoff/hdm.lef
+	$(handoff_check)
+
+handoff-check:
+	$(handoff_check)
+
+build/stamps/handoff.sha256: build/flow/hdm.gds build/flow/route.def constraints/hdm_func.sdc \
+		constraints/hdm_shift.sdc flow/handoff.tcl scripts/pin_order.py tools/tools.mk FORCE
+	$(stamp)
+
+# Copy the layout and the netlist, write the views of each corner and the pin order
+# The timing views are written from the functional constraints without
+# set_driving_cell, since the model would count the clock driver into every
+# arc.
+build/handoff/hdm.lef: build/stamps/handoff.sha256
+	rm -rf build/handoff
+	mkdir -p build/handoff
+	cp build/flow/hdm.gds build/handoff/hdm.gds
+	cp build/flow/route.v build/handoff/hdm.v
+	grep -v '^set_driving_cell' constraints/hdm_func.sdc > $(HANDOFF_SDC)
+	HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_SDC) $(LAYOUT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_slow.log
+	HANDOFF_CORNER=fast HANDOFF_SDC=$(HANDOFF_SDC) $(LAYOUT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_fast.log
+	python3 scripts/pin_order.py build/flow/route.def build/handoff/hdm_pin_order.txt
+
+# Check the views
+# Every view must hold something, and the timing views, the abstract and the
+# pin order must name exactly the ports of the netlist, bit by bit.
+define handoff_check
+@fail=0; dir=$(HANDOFF_DIR); \
+for view in $(HANDOFF_VIEWS); do \
+	if [ -s $$dir/$$view ]; then echo "handoff: $$view, $$(stat -c %s $$dir/$$view) bytes"; \
+	else echo "handoff: $$view is missing or empty"; fail=1; fi; \
+done; \
+ports=$$(awk '/^ *(input|output|inout) / { sub(/;.*/, ""); if (NF == 2) { print $$2; next } \
+	split($$2, range, /[^0-9]+/); for (bit = range[3]; bit <= range[2]; bit++) print $$3 "[" bit "]" }' \
+	$$dir/hdm.v 2>/dev/null | sort); \
+echo "handoff: $$(echo "$$ports" | grep -c .) ports in hdm.v"; \
+[ -n "$$ports" ] || fail=1; \
+for view in hdm_slow.lib hdm_fast.lib hdm.lef hdm_pin_order.txt; do \
+	[ -n "$$ports" ] || break; \
+	case $$view in \
+	*.lib) names=$$(sed -n 's/^ *pin("\(.*\)").*/\1/p' $$dir/$$view 2>/dev/null) ;; \
+	*.lef) names=$$(awk '$$1 == "PIN" { name = $$2 } $$1 == "USE" && $$2 == "SIGNAL" { print name }' $$dir/$$view 2>/dev/null) ;; \
+	*) names=$$(awk '$$1 ~ /^(west|north|east|south)$$/ { print $$5 }' $$dir/$$view 2>/dev/null) ;; \
+	esac; \
+	missing=$$(comm -23 <(echo "$$ports") <(echo "$$names" | sort)); \
+	extra=$$(comm -13 <(echo "$$ports") <(echo "$$names" | sort)); \
+	if [ -z "$$missing$$extra" ]; then echo "handoff: $$view names every port"; continue; fi; \
+	fail=1; \
+	echo "handoff: $$view: $$(echo "$$missing" | grep -c .) ports missing, $$(echo "$$extra" | grep -c .) names extra"; \
+	echo "$$missing" | grep . | head -5 | sed 's/^/handoff:     missing /'; \
+	echo "$$extra" | grep . | head -5 | sed 's/^/handoff:     extra /'; \
+done; \
+if [ $$fail = 0 ]; then echo "handoff: PASS"; else echo "handoff: FAIL"; exit 1; fi
+endef
