@@ -30,8 +30,13 @@ Views
    * - pin order
      - each edge's pins in order, as placed
 
-The views come from ``make handoff`` once the block is routed. Until the block
-is signed off, the README states which views exist and what they rest on.
+The views come from ``make handoff`` into ``build/handoff/``, from the routed
+layout that ``make gds`` builds. The Liberty views time the functional mode
+only, with the block's 5% derates inside them, so derates that the top applies
+come on top. They are written from the route stage's extraction scaled to each
+corner, and read 0.980 ns setup slack at the slow corner and 0.089 ns hold
+slack at the fast corner, against 1.050 ns and 0.125 ns in the block's own
+sign-off. The bounds on the clock crossings are left out of the views.
 
 Placement at the top
 --------------------
