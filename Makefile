@@ -253,3 +253,15 @@ for view in hdm_slow.lib hdm_fast.lib hdm.lef hdm_pin_order.txt; do \
 done; \
 if [ $$fail = 0 ]; then echo "handoff: PASS"; else echo "handoff: FAIL"; exit 1; fi
 endef
+
+# One testbench run in the simulator, outside sign-off
+# The clock gate's model is the project's own, and the SRAM's comes from the
+# kit at run time.
+TEST ?= workload
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+.PHONY: sim
+
+sim:
+	$(SIMULATE) -DFUNCTIONAL --top hdm_tb $(RTL) tb/hdm_stream_checker.sv tb/hdm_tb.sv $(SRAM_MODELS) \
+		tests/models/sg13g2_slgcp_1.v +test=$(TEST) +period_ns=8.333 $(PLUSARGS)
