@@ -260,8 +260,8 @@ A status read is answered after every block that was complete when its header
 was accepted has been processed and its frame written, and before the
 processing of any later block begins. The parser keeps accepting shots while
 the response waits. A second status read or a write that arrives while a
-status response is pending waits, with ``in_tready`` low, until that response
-has entered the output FIFO. At most one response is ever pending.
+status response is pending has its header accepted, and ``in_tready`` then
+stays low until the first response has entered the output FIFO. At most one response is ever pending.
 
 Both rules depend on the input stream alone, so output backpressure can delay
 a response but never move it relative to the data frames.
