@@ -64,3 +64,14 @@ failing paths, the diagnosis and the fix of each run.
      - 0
      - 763,768
      - ``signoff-pass.txt``
+   * - S3
+     - 859b911
+     - ``make signoff`` from a clean checkout, PASS, own checks pass
+     - +1.050
+     - +3.385
+     - 0
+     - +0.125 (fast)
+     - 0
+     - 0
+     - 763,768
+     - same layout as S2, routed DEF identical
