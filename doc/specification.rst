@@ -309,7 +309,10 @@ its band, mixes and filters where the band meets the vertical channel,
 accumulates against its state SRAMs in the east half and hands its sums to the
 arctangent in the east column. The raw-trace bus runs the length of the middle
 channel, where no SRAM lies, on Metal3 with Metal2 and Metal4 for access, so
-Metal5 and TopMetal1 above the SRAMs stay with the power grid.
+it never crosses an SRAM. The SRAMs block Metal1 to Metal4, so TopMetal1 is
+the only vertical layer over them. Signals that cross an SRAM row outside the
+channels use the TopMetal1 tracks between the power straps (about 91 mm of
+wire in the routed layout, against 2.69 m in all).
 
 The power grid carries VDD and VSS, with the SRAMs' VDDARRAY! on VDD: Metal1
 follow-pins on the rows, Metal5 horizontal straps across the whole core (over

@@ -95,5 +95,6 @@ Known gaps
 - The kit's extra DRC rules, the density rules and the stricter antenna deck
   at the SRAM edges were not run. The SRAMs are black boxes in DRC and LVS.
 - The static IR drop assumes ideal supplies at every TopMetal1 pin shape.
-- Signal routes cross the SRAM rows on Metal5 and TopMetal1 (90,891 um on
-  TopMetal1), which the floorplan meant to keep for the power grid.
+- Signal routes cross the SRAM rows on TopMetal1 between the power straps
+  (90,891 um of wire), where the first floorplan meant to leave TopMetal1 to
+  the power grid. The raw-trace bus stays in the middle channel.
