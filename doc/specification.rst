@@ -161,10 +161,11 @@ the same.
 
 The condition is computed once and registered in one copy per region (each
 lane, the broadcast unit, the sequencer, the arctangent, the framer core side
-and each SRAM row), all with the same input, which is a function of
-core-domain registers only. Each copy drives only its region's clock gate and
-SRAM enables, so the stall reaches thousands of registers through a few dozen
-clock-gate enables in one cycle. No multicycle or false path is set on these
+and each SRAM), 14 copies in all, with the same input, which is a function of
+core-domain registers only. The two SRAMs of a row stand about 785 um apart,
+so each has its own copy beside its pins. Each copy drives only its region's
+clock gate and SRAM enables, so the stall reaches thousands of registers
+through 14 clock-gate enables in one cycle. No multicycle or false path is set on these
 nets.
 
 The ingest, the raw-trace pipe, the FIFO write pointer, the nearly-full flag,
