@@ -6,11 +6,6 @@ synth = "build/synth/hdm.v"
 def = "build/flow/route.def"
 gds = "build/flow/hdm.gds"
 
-# The kit's extra rules run on one core and take over an hour on a die of
-# this size. A release run leaves them out as well at over 10,000 cells.
-[decks]
-extra_rules = false
-
 # The layout is drawn on the kit's own LEF, whose via rules its DEF names
 [platform]
 lef = [
