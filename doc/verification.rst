@@ -92,8 +92,10 @@ Known gaps
   vectors.
 - The equivalence of the final netlist to the RTL rests on random cycles for
   421 of 22,022 compare points in the arctangent.
-- The kit's extra DRC rules, the density rules and the stricter antenna deck
-  at the SRAM edges were not run. The SRAMs are black boxes in DRC and LVS.
+- The density rules were not run, since the block has no metal fill. The
+  SRAMs are black boxes in DRC and LVS. The kit's antenna deck, changed by
+  hand so that no diode is counted, was run once on the GDS of run S2 and
+  gave no marker. That run is not part of ``make signoff``.
 - The static IR drop assumes ideal supplies at every TopMetal1 pin shape.
 - Signal routes cross the SRAM rows on TopMetal1 between the power straps
   (90,891 um of wire), where the first floorplan meant to leave TopMetal1 to

@@ -75,3 +75,15 @@ failing paths, the diagnosis and the fix of each run.
      - 0
      - 763,768
      - same layout as S2, routed DEF identical
+   * - S4
+     - c64d4ac
+     - sign-off with the kit's extra DRC rules, PASS
+     - +1.050
+     - +3.385
+     - 0
+     - +0.125 (fast)
+     - 0
+     - 0
+     - 763,768
+     - same layout as S2; DRC took 29 min of the run
+
