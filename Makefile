@@ -101,6 +101,11 @@ ci: model-test cases bench mutants place equivalence early floorplan-check
 model-test:
 	python3 model/test_model.py
 
+# Measure the CORDIC's phase error against atan2
+.PHONY: cordic-error
+cordic-error:
+	python3 model/cordic_error.py
+
 # Regenerate the vectors and the sine table, which must equal the committed files
 cases:
 	python3 model/gen_cases.py
@@ -174,6 +179,12 @@ tm2-check:
 	@mkdir -p build/own
 	python3 -u scripts/check_tm2.py build/flow/hdm.gds --markers build/own/tm2_check.lyrdb 2>&1 \
 		| tee build/own/tm2_check.log
+
+# Count the SRAM input pins whose cones scan does not observe
+.PHONY: sram-cones
+sram-cones:
+	@mkdir -p build/own
+	$(LAYOUT) scripts/sram_cones.tcl 2>&1 | tee build/own/sram_cones.log
 
 # Full sign-off
 # Rebuilds the layout to GDS, runs the sign-off command on it and then the own

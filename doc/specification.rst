@@ -209,6 +209,16 @@ on the first stage of a synchronizer. Clock
 gates take ``scan_en`` on their test enable. The SRAMs' BIST inputs are tied
 off.
 
+The chains test the standard-cell logic that ends at a register. They do not
+test the SRAM arrays, which have no test access, and they do not observe a
+cone that ends at an SRAM input pin. Of the 2,272 SRAM input pins, 1,592 are
+tied and 8 are clocks. The other 672 (84 for each SRAM) end unobserved cones:
+620 are driven by a register through buffers alone and 52 through logic gates
+(address, ``A_MEN`` and ``A_REN``), as ``make sram-cones`` counts on the
+routed netlist. Faults there, in the SRAMs, and in the logic from an SRAM's
+read data to the next registers (not controlled by scan) are found only by
+functional tests.
+
 Ports and budgets
 -----------------
 

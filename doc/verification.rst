@@ -87,9 +87,52 @@ Known gaps
 - The simulations have no synchronizer delay, so a fault that needs a
   metastable first stage (an asynchronous clear instead of a synchronized
   one) cannot show. The crossings check judges structure only.
-- The CORDIC of the specification keeps no guard bits. Its error is at most
-  3.79 LSB for vectors of magnitude 32,768 and more, and grows for small
-  vectors.
+- The CORDIC of the specification keeps no guard bits, so its truncated
+  shifts lose most of the angle of a small vector. The table gives its error
+  against ``atan2`` in double precision, over 65,536 angles of one turn, for
+  the vector rounded to the 18-bit input grid (``python3
+  model/cordic_error.py``, the model's CORDIC). One LSB is 2\ :sup:`-16`
+  turn (0.0055 degrees).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Magnitude
+       - Worst (LSB)
+       - RMS (LSB)
+       - Worst (degrees)
+       - RMS (degrees)
+     * - 2\ :sup:`17`
+       - 3.04
+       - 1.17
+       - 0.017
+       - 0.006
+     * - 2\ :sup:`14`
+       - 4.06
+       - 1.19
+       - 0.022
+       - 0.007
+     * - 2\ :sup:`11`
+       - 15.25
+       - 4.66
+       - 0.084
+       - 0.026
+     * - 2\ :sup:`8`
+       - 111.92
+       - 38.36
+       - 0.615
+       - 0.211
+     * - 2\ :sup:`5`
+       - 770.21
+       - 262.20
+       - 4.231
+       - 1.440
+
+  Down to a magnitude of 2\ :sup:`11` the error stays within 0.1 degree. Below
+  it the error grows about eightfold for every factor of eight in magnitude, and
+  has a bias (13 LSB mean at 2\ :sup:`8`, 112 LSB at 2\ :sup:`5`), so
+  positions in a deep fade get phase steps with degrees of error. Guard bits
+  in the CORDIC would be a change of the specification and are not made.
 - The equivalence of the final netlist to the RTL rests on random cycles for
   421 of 22,022 compare points in the arctangent.
 - The density rules were not run, since the block has no metal fill. The
