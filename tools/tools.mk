@@ -23,3 +23,11 @@ EQUIVALENCE = bash tools/equivalence.sh $(THREADS)
 
 # Pictures come from the open tools
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
+
+# Extraction for the hand-off views runs in the open tools, as at sign-off,
+# since the layout tool's own extraction gave 3.3% more capacitance and
+# optimistic hold at the block's outputs
+EXTRACT = openroad -no_splash -threads $(THREADS) -exit
+
+# Timer of the small top that checks the hand-off views
+TIMER = $(LAYOUT)
