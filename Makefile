@@ -147,7 +147,8 @@ floorplan-check: build/flow/place.def
 	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee build/flow/floorplan_check.log
 
 clean:
-	rm -rf build/synth build/flow build/stamps build/equivalence build/equivalence.log build/handoff
+	rm -rf build/synth build/flow build/stamps build/equivalence build/equivalence.log build/handoff \
+		build/handoff_check build/handoff_damage
 
 # Own sign-off checks
 # They judge the layout as it was last built and start no stage of the flow,
@@ -180,6 +181,12 @@ tm2-check:
 	python3 -u scripts/check_tm2.py build/flow/hdm.gds --markers build/own/tm2_check.lyrdb 2>&1 \
 		| tee build/own/tm2_check.log
 
+# Report the stall paths, the worst paths of each clock and the leakage
+# The parasitics are those of the last full sign-off run.
+.PHONY: timing-paths
+timing-paths:
+	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --out build/own/timing_paths
+
 # Count the SRAM input pins whose cones scan does not observe
 .PHONY: sram-cones
 sram-cones:
@@ -201,36 +208,53 @@ signoff: build/flow/hdm.gds
 # Hand-off views
 # Built from the routed layout for the chip's top level. Each timing view is
 # written in a session with only its own corner loaded, since with both loaded
-# the fast view gets the slow delays and hides hold misses at the top.
-.PHONY: handoff handoff-check
+# the fast view gets the slow delays and hides hold misses at the top. The
+# views are then checked against the routed DEF and, in a small top, against
+# the last full sign-off run, which must be of the same layout.
+.PHONY: handoff handoff-check handoff-damage
 
 HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS := hdm.gds hdm.lef hdm.v hdm_slow.lib hdm_fast.lib hdm_slow.spef hdm_fast.spef \
-	hdm_func.sdc hdm_shift.sdc hdm_pin_order.txt
-HANDOFF_SDC := build/flow/handoff_views.sdc
+HANDOFF_VIEWS := hdm.gds hdm.lef hdm.v hdm_slow.lib hdm_fast.lib hdm_shift_slow.lib hdm_shift_fast.lib \
+	hdm_slow.latency hdm_fast.latency hdm_shift_slow.latency hdm_shift_fast.latency \
+	hdm_slow.spef hdm_fast.spef hdm_func.sdc hdm_shift.sdc hdm_pin_order.txt
+HANDOFF_SIGNOFF ?= build/signoff/hdm
 
 handoff: build/handoff/hdm.lef
 	$(handoff_check)
+	python3 -u scripts/check_lef.py 2>&1 | tee build/flow/handoff_lef_check.log
+	python3 -u scripts/check_liberty.py --views build/handoff --out build/handoff_check \
+		--signoff $(HANDOFF_SIGNOFF) --sta "$(TIMER)" 2>&1 | tee build/flow/handoff_liberty_check.log
 
 handoff-check:
 	$(handoff_check)
 
+# Damage copies of the views and see every check fail on them
+handoff-damage: build/handoff/hdm.lef
+	python3 -u scripts/damage_views.py build/handoff_damage/lef 2>&1 | tee build/flow/handoff_damage_lef.log
+	python3 -u scripts/damage_liberty.py --views build/handoff --out build/handoff_damage/liberty -- \
+		--signoff $(HANDOFF_SIGNOFF) --sta "$(TIMER)" 2>&1 | tee build/flow/handoff_damage_liberty.log
+
 build/stamps/handoff.sha256: build/flow/hdm.gds build/flow/route.def constraints/hdm_func.sdc \
-		constraints/hdm_shift.sdc flow/handoff.tcl scripts/pin_order.py tools/tools.mk FORCE
+		constraints/hdm_shift.sdc flow/handoff.tcl scripts/pin_order.py scripts/lef_antenna.tcl \
+		tools/tools.mk FORCE
 	$(stamp)
 
-# Copy the layout and the netlist, write the views of each corner and the pin order
-# The timing views are written from the functional constraints without
-# set_driving_cell, since the model would count the clock driver into every
-# arc.
+# Copy the layout and the netlist, extract it, write the views of each corner
+# and mode, the antenna figures of the abstract and the pin order
+# The extraction runs in the open tools, as at sign-off. The timing views are
+# written from the constraints without set_driving_cell, since the model would
+# count the clock driver into every arc.
 build/handoff/hdm.lef: build/stamps/handoff.sha256
 	rm -rf build/handoff
 	mkdir -p build/handoff
 	cp build/flow/hdm.gds build/handoff/hdm.gds
 	cp build/flow/route.v build/handoff/hdm.v
-	grep -v '^set_driving_cell' constraints/hdm_func.sdc > $(HANDOFF_SDC)
-	HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_SDC) $(LAYOUT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_slow.log
-	HANDOFF_CORNER=fast HANDOFF_SDC=$(HANDOFF_SDC) $(LAYOUT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_fast.log
+	HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_extract.log
+	HANDOFF_CORNER=slow $(LAYOUT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_slow.log
+	HANDOFF_CORNER=fast $(LAYOUT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_fast.log
+	HANDOFF_CORNER=slow HANDOFF_MODE=shift $(LAYOUT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_shift_slow.log
+	HANDOFF_CORNER=fast HANDOFF_MODE=shift $(LAYOUT) flow/handoff.tcl 2>&1 | tee build/flow/handoff_shift_fast.log
+	$(LAYOUT) scripts/lef_antenna.tcl 2>&1 | tee build/flow/handoff_antenna.log
 	python3 scripts/pin_order.py build/flow/route.def build/handoff/hdm_pin_order.txt
 
 # Check the views
@@ -247,7 +271,7 @@ ports=$$(awk '/^ *(input|output|inout) / { sub(/;.*/, ""); if (NF == 2) { print 
 	$$dir/hdm.v 2>/dev/null | sort); \
 echo "handoff: $$(echo "$$ports" | grep -c .) ports in hdm.v"; \
 [ -n "$$ports" ] || fail=1; \
-for view in hdm_slow.lib hdm_fast.lib hdm.lef hdm_pin_order.txt; do \
+for view in hdm_slow.lib hdm_fast.lib hdm_shift_slow.lib hdm_shift_fast.lib hdm.lef hdm_pin_order.txt; do \
 	[ -n "$$ports" ] || break; \
 	case $$view in \
 	*.lib) names=$$(sed -n 's/^ *pin("\(.*\)").*/\1/p' $$dir/$$view 2>/dev/null) ;; \

@@ -163,10 +163,16 @@ The condition is computed once and registered in one copy per region (each
 lane, the broadcast unit, the sequencer, the arctangent, the framer core side
 and each SRAM), 14 copies in all, with the same input, which is a function of
 core-domain registers only. The two SRAMs of a row stand about 785 um apart,
-so each has its own copy beside its pins. Each copy drives only its region's
-clock gate and SRAM enables, so the stall reaches thousands of registers
-through 14 clock-gate enables in one cycle. No multicycle or false path is set on these
-nets.
+so each has its own copy. Each copy drives its region's clock gate and its
+SRAM's ``A_MEN`` and ``A_REN``, so the stall reaches 5,315 registers through
+14 clock-gate enables in one cycle. Two copies reach more: the framer's copy
+holds the FIFO's write enable (528 word bits, the write pointer and the
+nearly-full flag), and the sequencer's copy holds the ingest's ready and
+pending flags and the trace store's bank select. No multicycle or false path
+is set on these nets. The copies are placed with their loads, without a
+region of their own, so the lane copies stand 718 and 977 um from their clock
+gates, near the arctangent. Their paths keep over 4 ns of slack (closing
+run S5).
 
 The ingest, the raw-trace pipe, the FIFO write pointer, the nearly-full flag,
 the cut-frame state and every synchronizer run on the ungated clock. A trace

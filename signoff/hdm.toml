@@ -16,6 +16,19 @@ lef = [
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's own cell Liberty, the revision that synthesis and layout time with
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hdm_func.sdc"]
