@@ -2,86 +2,422 @@ Integration notes
 =================
 
 Concrete-HDM is delivered as one flat hard block, ``hdm``, for the interrogator
-chip's top level. This page gives what you need to place it, connect it and
-time it at the top.
+chip's top level. This page gives what you need to place it, power it, connect
+it, time it and test it at the top, from the hand-off views alone. Figures
+name the run that gave them (see the run table in ``runs/README.rst``).
 
 Views
 -----
+
+``make handoff`` builds every view from the routed layout that ``make gds``
+builds, into ``build/handoff/``, and then checks them against the layout and
+the block's own sign-off. It fails on any miss.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``hdm.gds``
      - the routed block with its cells and SRAMs merged
    * - LEF
-     - the abstract, with signal pins on their edges and supply pins on
-       TopMetal1
+     - ``hdm.lef``
+     - the abstract, with signal pins on their edges, supply pins on
+       TopMetal1, obstructions and antenna data
    * - Liberty
-     - timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-       corners, each written in a session with only that corner loaded
+     - ``hdm_slow.lib``, ``hdm_fast.lib``
+     - functional timing at the slow (1.08 V, 125 C) and fast (1.32 V,
+       -40 C) corners
+   * - Liberty, shift
+     - ``hdm_shift_slow.lib``, ``hdm_shift_fast.lib``
+     - scan shift timing at the same corners
    * - netlist
+     - ``hdm.v``
      - the final Verilog netlist with scan
    * - SPEF
+     - ``hdm_slow.spef``, ``hdm_fast.spef``
      - parasitics at each corner
    * - SDC
+     - ``hdm_func.sdc``, ``hdm_shift.sdc``
      - the constraints of both modes
    * - pin order
-     - each edge's pins in order, as placed
+     - ``hdm_pin_order.txt``
+     - each edge's pins in order, with position and layer
 
-The views come from ``make handoff`` into ``build/handoff/``, from the routed
-layout that ``make gds`` builds. The Liberty views time the functional mode
-only, with the block's 5% derates inside them, so derates that the top applies
-come on top. They are written from the route stage's extraction scaled to each
-corner, and read 0.980 ns setup slack at the slow corner and 0.089 ns hold
-slack at the fast corner, against 1.050 ns and 0.125 ns in the block's own
-sign-off. The bounds on the clock crossings are left out of the views.
+Each timing view is written in a session with only its own corner loaded, so
+the fast view carries the fast delays. The views are made from the routed
+layout's extraction, scaled by 1.12 at the slow corner and 0.88 at the fast
+one as at sign-off, and they carry the block's 5% derates, so apply no derate
+to the block instance. The ``.latency`` file beside each view gives the clock
+latency from which the block's port budgets count (see below). The bounds on
+the clock crossings inside the block are left out of the views.
 
-Placement at the top
---------------------
+Outline and pins
+----------------
 
-The outline is a rectangle of about 2.42 x 1.51 mm with the long side
-east-west. The ingest stream and the raw-trace bus enter on the west edge at
-the height of the middle channel, the raw-trace bus leaves on the east edge at
-the same height, the output stream leaves on the north edge above the east
-column, and clocks, resets and scan enter on the south edge. Place the capture
-block west of this block and the fabric interface north of its east end, so
-that the raw-trace bus and the output stream stay short.
+The die is 2,438.88 x 1,530.90 um (3.734 mm2) with the long side east-west,
+and the core is 2,418.72 x 1,508.22 um. The pins sit on the die edge, on the
+layers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Signals
+   * - west
+     - 198
+     - Metal3
+     - ``in_*`` (68), ``raw_in_*`` (130), at the height of the middle channel
+   * - east
+     - 130
+     - Metal3
+     - ``raw_out_*``, at the same height
+   * - north
+     - 36
+     - Metal2 (27), Metal4 (9)
+     - ``out_*``, above the east SRAM column
+   * - south
+     - 22
+     - Metal2 (14), Metal4 (8)
+     - clocks, resets, ``scan_*``, ``test_mode``
+
+``hdm_pin_order.txt`` lists every signal pin with its edge, order, position
+and layer. Place the capture block west of this block and the fabric interface
+north of its east end, so that the raw-trace bus and the output stream stay
+short.
+
+Every routing layer from Metal1 to TopMetal1 is obstructed over the whole
+block in the LEF, so the top reaches the signal pins only at the edges and the
+supply only from TopMetal2.
 
 Power
 -----
 
-VDD and VSS are vertical TopMetal1 straps across the whole block, which are
-its supply pins. Nothing is drawn on TopMetal2, which belongs to the chip grid.
-Join the straps from TopMetal2 with vias only. The specification allows 3%
-static drop on each rail for this block. The drop of the chip grid adds to it,
-so the top's own budget must leave room for both.
+VDD and VSS are vertical TopMetal1 straps over the whole core height (y from
+11.12 to 1,519.78 um). They are the block's supply pins.
 
-On TopMetal2, keep 5 um between lines where one is wider than 5 um and they run
-side by side for over 50 um (the kit's rule TM2.bR). The block itself draws no
-TopMetal2, so the rule applies to the chip grid above it.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Strap
+     - Width
+     - Pitch
+     - First centre (x)
+     - Count
+   * - VSS
+     - 6 um
+     - 90 um
+     - 30.08 um
+     - 27
+   * - VDD
+     - 6 um
+     - 90 um
+     - 75.08 um
+     - 27
+
+The straps alternate VSS, VDD from the west edge with 39 um between them. Drop
+the chip grid's TopMetal2 vias onto the straps only. Signal wires of the block
+run on TopMetal1 in the 39 um gaps between the straps over the SRAM rows
+(90,891 um in all, run S2), so nothing of the chip may land between the
+straps. Nothing is drawn on TopMetal2. On TopMetal2, keep 5 um between lines
+where one is wider than 5 um and they run side by side for over 50 um (the
+kit's rule TM2.bR).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power at the sustained workload
+     - 70.1 mW (clock 12.2 mW, SRAMs 14.5 mW)
+     - typical corner (1.20 V, 25 C), activity of the testbench's workload run
+       (1,024 positions, 340 us), sign-off run S5
+   * - Leakage at the slow corner
+     - 62 uW (standard cells 41 uW, SRAMs 21 uW)
+     - slow corner (1.08 V, 125 C), ``make timing-paths`` on run S5
+   * - Static IR drop, each rail
+     - 0.146% (1.75 mV)
+     - sign-off run S5, ideal supplies at every TopMetal1 strap
+
+The specification allows 3% static drop on each rail, from the chip's supply
+to the cells. The block's own share is 0.146% with ideal supplies at its
+TopMetal1 straps, so 2.85% (34 mV at 1.2 V) is left for the chip grid and
+package down to the straps. The power figure leaves out glitch power, since the
+activity comes from a simulation without cell delays.
+
+Metal fill
+----------
+
+The block carries no metal fill, and the kit's density rules were not run at
+block level. The chip's fill must cover the block's area on every layer,
+keeping out of the SRAMs.
+
+Antenna data
+------------
+
+Every signal pin of the LEF carries antenna figures under ``ANTENNAMODEL
+OXIDE1``, so that the chip's router and antenna check can judge a net that ends
+on the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Value
+   * - 212 inputs
+     - ``ANTENNAGATEAREA``, the gate area that the pin's net reaches inside
+       the block
+     - 0.109 to 1.451 um2 (one buffer or delay cell each, two buffers on
+       ``scan_en``)
+   * - 174 outputs
+     - ``ANTENNADIFFAREA``, the diffusion of the pin's driver
+     - 0.709 um2 (every output is driven by ``sg13g2_buf_1``)
+
+Each figure is given on the layer at which the block's wiring joins the gate
+or driver to the pin, so that the top counts only its own metal below that
+layer. The pins also carry the partial metal, side and cut areas of the
+block's wiring. No input net reaches a diode inside the block, so a long
+top-level net into an input must be protected at the top.
+
+The layout tool's abstract writer gives these figures. ``make handoff``
+recomputes them from the routed nets and the kit's cell views
+(``scripts/lef_antenna.tcl``), writes them into the LEF and fails if a signal
+pin is left without them. On this layout both give the same figures on all 386
+pins.
+
+Clocks
+------
 
 ``core_clk`` (120 MHz) and ``fabric_clk`` (100 MHz) are asynchronous. Both run
-at 25 MHz in scan shift. Port budgets count from the mean clock arrival at the
-block's registers, so the top must time the ports against the Liberty views'
-clock latency.
+at 25 MHz in scan shift. The block's sign-off assumes every input, the clock
+pins included, driven by ``sg13g2_buf_4``, and every output loaded with 20 fF,
+as the specification states. The clock pins then see 0.153 ns (``core_clk``,
+83 fF on the pin's net) and 0.207 ns (``fabric_clk``, 122 fF) of slew at the
+slow corner, and 0.058 and 0.071 ns at the fast corner. The insertion delay
+from the clock pin to the registers is below (layout figures on the layout of
+run S5). Balance the top's clock tree against these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, min to max
+     - Mean
+     - Skew
+   * - ``core_clk``
+     - slow
+     - 1.500 to 1.650 ns
+     - 1.558 ns
+     - 0.149 ns
+   * - ``core_clk``
+     - fast
+     - 0.647 to 0.803 ns
+     - 0.709 ns
+     - 0.156 ns
+   * - ``fabric_clk``
+     - slow
+     - 0.651 to 0.689 ns
+     - 0.675 ns
+     - 0.038 ns
+   * - ``fabric_clk``
+     - fast
+     - 0.295 to 0.334 ns
+     - 0.322 ns
+     - 0.039 ns
+
+The SRAM clocks are taken about 1 ns earlier than the registers' at the slow
+corner (0.45 to 0.49 ns at the fast corner), which gives the read data more of
+the period. Port budgets count from the mean clock arrival at the registers.
+
+Timing views against the block
+------------------------------
+
+``make handoff`` times each of the four views in a small top of its own: the
+block as one cell, every input driven by ``sg13g2_buf_4`` from a top port,
+every output loaded with 20 fF, the block's clocks and its port budgets. At
+the block a budget counts from the register nearest the mean clock arrival.
+At the top it is applied at the block's clock pin, shifted by that register's
+latency from the view's ``.latency`` file. Input budgets are reduced by the
+unloaded delay of the driving buffer, since the top times that buffer itself,
+and the reset ports' bounds by the capture register's early latency. The
+worst port slacks then compare with the block's own sign-off (run S5) as
+below, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - func, slow
+     - 0.927 (0.952)
+     - 0.437 (0.457)
+     - 2.192 (2.183)
+     - 0.457 (0.452)
+   * - func, fast
+     - 2.879 (2.892)
+     - 0.148 (0.155)
+     - 3.024 (3.017)
+     - 0.158 (0.158)
+   * - shift, slow
+     - 27.304 (27.325)
+     - 0.437 (0.457)
+     - 26.896 (26.888)
+     - 0.457 (0.453)
+   * - shift, fast
+     - 28.914 (28.927)
+     - 0.148 (0.155)
+     - 28.761 (28.755)
+     - 0.158 (0.158)
+
+Sign-off's figure is in parentheses. Over all 759 port paths of each view, the
+top is at most 16 ps more optimistic than sign-off (output hold at the slow
+corner, on ``scan_out[6]``), and the check fails beyond 20 ps. The remaining
+difference is the timing model's, which reduces each port's paths to one
+table over slew and load. It was not broken down further.
+
+The views of the earlier hand-off read 0.980 ns setup at the slow corner and
+0.089 ns hold at the fast corner, against 1.050 and 0.125 ns at sign-off
+(run S2). Four causes were found and removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Effect
+     - Now
+   * - The model writer leaves the derates out of the clock-to-output arcs
+       and clock latencies
+     - outputs up to 196 ps optimistic at the slow corner, 73 ps at the fast
+     - the derates are folded into those tables
+   * - The layout tool's extraction gives 3.3% more capacitance than
+       sign-off's
+     - input setup 46 ps low, output hold 16 ps optimistic at the slow corner
+     - the views use the open extractor with the kit's rules, as sign-off does
+   * - Sign-off read the flow platform's copy of the cell Liberty (revision
+       0.1.3), the views the kit's (0.1.4)
+     - setup 0.098 ns and fast hold 0.039 ns better at sign-off
+     - sign-off reads the kit's Liberty (run S5)
+   * - The sessions' worst slack was taken without the input drivers that
+       sign-off models
+     - 0.08 ns at the slow corner
+     - the small top models the drivers
+
+``scan_en`` and ``test_mode`` have no arcs in any view, because both modes hold
+them by case analysis. Time them at the top as static signals that settle
+before the first shift or capture edge.
+
+Resets
+------
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released
-inside the block. Each must be held low for at least 100 ns. Either may be
-applied alone while the other domain runs.
+inside the block through two-stage synchronizers. Each must be held low for at
+least 100 ns (12 ``core_clk`` and 10 ``fabric_clk`` cycles) with both clocks
+running. Either may be applied alone while the other domain runs.
 
-The raw-trace bus passes through exactly two register stages, so the capture
-block's bus arrives at the east edge two ``core_clk`` cycles after it enters
-the west edge. It has 4.6 ns of the period on each side of the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - At the ports of its own domain
+     - At the ports of the other domain
+   * - ``core_rst_n``
+     - ``in_tready`` and ``raw_out_valid`` low while in reset, configuration
+       back to its reset values; after release the parser drops beats up to
+       the next header
+     - a beat already offered on ``out_*`` is kept until taken, and if it did
+       not end its frame, one abort beat (``out_tuser`` high) follows
+   * - ``fabric_rst_n``
+     - ``out_tvalid`` low while in reset
+     - the processing side stalls while the fabric is in reset, so
+       ``in_tready`` falls once the trace store is full; the frame being
+       written is dropped and counted as a cut frame, and frames resume with
+       the next frame's header
 
 Scan
 ----
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
-clocked by ``core_clk`` and chain 7 by ``fabric_clk``. Hold ``scan_en`` and
-``test_mode`` high to shift, and ``test_mode`` high with ``scan_en`` low to
-capture. In functional operation both must be low.
+Every register is a scan flop, in eight chains from ``scan_in[i]`` to
+``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``core_clk``
+     - 923 or 924 each (6,464 in all)
+   * - 7
+     - ``fabric_clk``
+     - 66
+
+To shift, hold ``test_mode`` and ``scan_en`` high and clock both clocks at up to
+25 MHz. To capture, hold ``test_mode`` high, take ``scan_en`` low and give one
+clock edge. ``test_mode`` bypasses the reset synchronizers so that the resets
+are controlled from the pins, and the clock gates pass the clock while
+``scan_en`` is high. In functional operation both must be low. The scan ports'
+timing in shift mode is in the shift views.
+
+The chains test the logic between registers. They do not test the SRAM
+arrays, whose BIST inputs are tied off, and they do not observe the logic
+whose cone ends at an SRAM input pin. Of the 2,272 SRAM input pins, 1,592 are
+tied and 8 are clocks. The other 672 (84 for each SRAM) end cones that scan
+does not observe: 620 are driven by a register through buffers alone (data,
+masks, write enable and half of the address pins) and 52 through logic gates
+(address, ``A_MEN``, ``A_REN``), as ``make sram-cones`` counts on the routed
+netlist. The read data of an SRAM is not controlled by scan either, so the
+logic from the SRAM outputs to the next registers is tested only through
+functional reads.
+
+Known gaps
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Figure
+     - Run
+   * - No metal fill, density rules not run at block level
+     - 
+     - S5
+   * - The SRAMs are black boxes in DRC and LVS, and untested by scan
+     - 672 SRAM input pins end cones that scan does not observe
+     - ``make sram-cones``
+   * - Static IR drop with ideal supplies at the TopMetal1 straps
+     - 0.146%
+     - S5
+   * - Signal wires on TopMetal1 between the straps over the SRAM rows
+     - 90,891 um
+     - S5
+   * - Every pin shape lies under the LEF obstruction of its own layer, so a
+       router that wants the pin free of obstruction must cut it out
+     - 440 pin shapes
+     - ``make handoff``
+   * - The views are slightly optimistic against sign-off at output hold
+     - at most 16 ps
+     - ``make handoff`` on S5
+   * - ``scan_en`` and ``test_mode`` are not timed by the views
+     - 
+     - 
+   * - Power leaves out glitches, since its activity comes from a simulation
+       without cell delays
+     - 70.1 mW
+     - S5
+   * - The arctangent loses accuracy for small vectors (no guard bits in the
+       CORDIC)
+     - 0.6 degrees worst at magnitude 2\ :sup:`8`, 4.2 at 2\ :sup:`5`
+     - ``make cordic-error``
+
+The other gaps of verification are listed in ``doc/verification.rst``.

@@ -87,3 +87,16 @@ failing paths, the diagnosis and the fix of each run.
      - 763,768
      - same layout as S2; DRC took 29 min of the run
 
+   * - S5
+     - efb952f
+     - closing sign-off with the outline goal, the extra DRC rules and the
+       kit's cell Liberty, PASS
+     - +0.952
+     - +3.329
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 763,768
+     - ``closing.rst``, ``signoff-closing.txt``, ``closing-stall.rst``,
+       ``closing-paths.rst``
