@@ -95,7 +95,7 @@ runs/routed.png: build/stamps/routed-picture.sha256
 # Checks
 .PHONY: ci model-test cases bench mutants equivalence early floorplan-check
 
-ci: model-test cases bench mutants place equivalence early floorplan-check
+ci: model-test cases bench mutants formal place equivalence early floorplan-check
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -187,6 +187,12 @@ tm2-check:
 timing-paths:
 	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --out build/own/timing_paths
 
+# Prove the two surviving mutants unobservable at their units' outputs
+# Each proof runs beside a control mutant that must be caught.
+.PHONY: formal
+formal:
+	python3 -u scripts/formal_mutants.py --out build/formal 2>&1 | tee build/formal.log
+
 # Count the SRAM input pins whose cones scan does not observe
 .PHONY: sram-cones
 sram-cones:
@@ -195,7 +201,7 @@ sram-cones:
 
 # Full sign-off
 # Rebuilds the layout to GDS, runs the sign-off command on it and then the own
-# checks. The verdict line decides: PASS signs off, OPEN leaves every miss on
+# checks, the mutant proofs and the timing record. The verdict line decides: PASS signs off, OPEN leaves every miss on
 # the pending list, FAIL and ERROR stop make.
 .PHONY: signoff
 
@@ -203,7 +209,7 @@ signoff: build/flow/hdm.gds
 	@mkdir -p build/signoff
 	signoff run signoff/hdm.toml -j $(THREADS) 2>&1 | tee build/signoff/hdm.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm.log || { echo "signoff: no passing verdict"; exit 1; }
-	$(MAKE) own-checks
+	$(MAKE) own-checks formal timing-paths
 
 # Hand-off views
 # Built from the routed layout for the chip's top level. Each timing view is

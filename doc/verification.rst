@@ -69,19 +69,73 @@ Own checks
      - ``tm2-check``
    * - floorplan and scan plan of the placed design
      - ``floorplan-check``
+   * - the two surviving mutants unobservable at their units' outputs
+       (formal proofs, with controls)
+     - ``formal``
+   * - the hand-off LEF and pin order against the routed DEF, and each
+       Liberty view in a small top against sign-off
+     - ``handoff``
+   * - stall and worst-path timing, whose paths must add up to the timer's
+       slack
+     - ``timing-paths``
 
 Each was seen to fail on a bad input: a broken chain, a removed reset, a
-layout without its clock tree, two wide TopMetal2 bars 3 um apart, and a DEF
-with a rotated SRAM, a moved pin, a cut chain or a TopMetal2 pin.
+layout without its clock tree, two wide TopMetal2 bars 3 um apart, a DEF
+with a rotated SRAM, a moved pin, a cut chain or a TopMetal2 pin, a formal
+proof given an observable mutant, 17 damaged LEF and pin-order files and 15
+damaged Liberty views (``make handoff-damage``), and a missing SPEF or a
+changed cell delay in the timing record.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check leaves two mutants alive. Each is proved
+unobservable at the outputs of its unit by ``make formal`` (SymbiYosys,
+k-induction at depth 3 on smtbmc with z3, about 10 s each). The proof is a
+miter of the unit and its mutant on the same inputs, with every output
+asserted equal. Its only assumptions are the reset rule of the interface
+specification and the clocks' ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit
+     - Control that must fail
+   * - ``read_gray`` of the FIFO without its asynchronous reset
+       (``hdm_async_fifo.sv``, line 142)
+     - ``hdm_async_fifo``
+     - ``read_binary`` without its reset; the read-side reset term of the
+       nearly-full flag stuck at 0
+   * - ``response_beat != 0`` stuck at 0 in the framer's response select
+       (``hdm_framer.sv``, line 98)
+     - ``hdm_framer`` with its FIFO
+     - ``~frame_open`` stuck at 1 in the same term
+
+The reset rule is encoded so that both resets are low at the first step, each
+low period holds at least 12 ``core_clk`` and 10 ``fabric_clk`` rising edges,
+every fabric cycle holds one or two core edges and every core cycle at most
+one fabric edge. Inputs, reset times and the initial state of every register
+are free. Helper assertions make the induction close. For the FIFO they bound
+where the two copies' read pointers and their synchronizer stages may differ
+(only inside a fabric reset, and then with the nearly-full flag forced high).
+For the framer they state that the two copies agree and that a response under
+way never meets an open frame. Without them the induction ends undecided.
+
+The controls run as bounded checks to depth 40 in yices with the helper
+assertions off, and each reaches its counterexample (the nearly-full control
+at step 25, after a core reset released inside a fabric reset, the framer
+control at step 31, when a header and a response request arrive together).
+The FIFO proof rests on the clocks' ratio. Without it the induction stays
+undecided, and a bounded run reached step 46 with no difference. The framer's
+proof uses the project's model of the clock gate, not the kit's cell. The
+sign-off command still counts both mutants as survivors.
 
 Known gaps
 ----------
 
-- Two mutants survive. The read pointer's reset in the FIFO is cleared by the
-  fabric clear at the first fabric edge inside any reset of the minimum
-  length, and the response select term cannot change while a response and a
-  step frame never overlap. Both were argued from the design and probed in
-  simulation, not proved.
+- The two surviving mutants are proved unobservable at their units, under
+  the reset rule and the clocks' ratio (see above), not at the top.
 - A second state write of a position with the phase slot masked changes
   nothing at the ports. Only the state store's assertion catches it.
 - The simulations have no synchronizer delay, so a fault that needs a
