@@ -87,12 +87,12 @@ it.
      - A 0.5 ns SRAM clock advance leaves SRAM input hold short by 0.19 ns.
      - minor
      - The SRAM clocks lead by about 0.9 ns, with delay cells where needed.
-     - hold at both corners after routing, sign-off run S2
+     - hold at both corners after routing, sign-off runs S2 and S5
    * - R12
      - The read-path budget used a non-scan flop's setup.
      - minor
      - The budget uses ``sg13g2_sdfrbpq_1`` and leaves 1.61 ns for the wire.
-     - slow-corner setup after routing, sign-off run S2
+     - slow-corner setup after routing, sign-off runs S2 and S5
    * - R13
      - A shot packet with one beat too many wraps the trace address.
      - minor

@@ -106,7 +106,7 @@ VDD and VSS are vertical TopMetal1 straps over the whole core height (y from
    * - Strap
      - Width
      - Pitch
-     - First centre (x)
+     - First center (x)
      - Count
    * - VSS
      - 6 um
@@ -122,7 +122,7 @@ VDD and VSS are vertical TopMetal1 straps over the whole core height (y from
 The straps alternate VSS, VDD from the west edge with 39 um between them. Drop
 the chip grid's TopMetal2 vias onto the straps only. Signal wires of the block
 run on TopMetal1 in the 39 um gaps between the straps over the SRAM rows
-(90,891 um in all, run S2), so nothing of the chip may land between the
+(90,891 um in all, run S5), so nothing of the chip may land between the
 straps. Nothing is drawn on TopMetal2. On TopMetal2, keep 5 um between lines
 where one is wider than 5 um and they run side by side for over 50 um (the
 kit's rule TM2.bR).
@@ -179,9 +179,9 @@ on the block.
      - ``ANTENNADIFFAREA``, the diffusion of the pin's driver
      - 0.709 um2 (every output is driven by ``sg13g2_buf_1``)
 
-Each figure is given on the layer at which the block's wiring joins the gate
-or driver to the pin, so that the top counts only its own metal below that
-layer. The pins also carry the partial metal, side and cut areas of the
+Each figure is given on the layer at which the block's wiring first joins the
+gate or driver to the pin, since the pin's metal below that layer is not yet
+connected to it. The pins also carry the partial metal, side and cut areas of the
 block's wiring. No input net reaches a diode inside the block, so a long
 top-level net into an input must be protected at the top.
 

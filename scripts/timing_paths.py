@@ -553,7 +553,7 @@ def stall_tables(slow, fast, problems, log):
               "fanout, marked where they are reached through logic rather than on the tree, and other endpoints "
               "are the remaining timing endpoints there (scan inputs included). The Q net and the tree are routed "
               "wire in um, scan branch included, and the gate distance runs from the copy to its farthest clock "
-              "gate, centre to centre along x and y. The registers are the register clock pins behind its clock "
+              "gate, center to center along x and y. The registers are the register clock pins behind its clock "
               "gates.", ""]
     lines += grid_table(["Region", "Direct", "Buffers", "Tree sinks", "Gates", "A_MEN", "Other endpoints", "Q net",
                         "Tree", "Gate distance", "Registers"], shape_rows)
