@@ -73,5 +73,8 @@ print(f"gds: {routed} vias in the routes of {def_file}, {placed} via cells in th
 if placed < routed:
     sys.exit("gds: the layout lost vias of the routes")
 
-merged.write(gds_file)
+# Write without timestamps, so that a rebuild gives the same bytes
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(gds_file, save)
 print(f"gds: wrote {gds_file}")

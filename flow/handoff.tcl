@@ -77,6 +77,11 @@ if {[info exists ::env(HANDOFF_SPEF)]} {
     set section ""
     set scaled 0
     while {[gets $source line] >= 0} {
+        # Leave the extraction time out, so that a rebuild gives the same bytes
+        if {[string match {\*DATE *} $line]} {
+            puts $target {*DATE ""}
+            continue
+        }
         if {[string index $line 0] eq "*"} {
             set section [lindex [split $line] 0]
             if {$section ne "*D_NET"} {
