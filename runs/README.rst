@@ -100,3 +100,15 @@ failing paths, the diagnosis and the fix of each run.
      - 763,768
      - ``closing.rst``, ``signoff-closing.txt``, ``closing-stall.rst``,
        ``closing-paths.rst``
+   * - Release 1.0
+     - ccd8404
+     - ``make signoff``, ``make handoff`` and ``signoff run --release`` from
+       a clean checkout, all PASS, nothing open
+     - +0.952
+     - +3.329
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 763,768
+     - ``release-1.0.rst``; same layout as S5, routed DEF identical
