@@ -131,14 +131,31 @@ The report's worst setup, 0.939 ns, is 13 ps below sign-off's 0.952 ns. Both
 take the port budgets from the register nearest the mean clock arrival, and
 the layout tool's session picks another register than sign-off's timer.
 
-If the core period were cut by 10% (to 7.5 ns), the port paths of the ingest
-would keep about 0.1 ns. The first change would be the ``sg13g2_nor3_1`` of
-the ingest's beat decode (``_38275_``), which drives 70 fF with a 1.38 ns slew
-and takes 1.21 ns. The lane filter path (slack 1.074 ns, 27 cells of
-multiply-accumulate) would keep 0.24 ns and would come next. The fabric
-clock's paths would keep 2.3 ns and need nothing. Hold does not depend on the
-period. The crossing bounds are one core period, so they would shrink with it
-and still keep over 4.7 ns.
+With each period cut by 10% (core 7.5 ns, fabric 9 ns), the groups would
+fare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slack left
+     - First change
+   * - ``core_clk`` setup, func
+     - about +0.1 ns on the ingest's port paths, +0.24 ns on the lane filter
+     - resize the ``sg13g2_nor3_1`` of the ingest's beat decode
+       (``_38275_``), which drives 70 fF with a 1.38 ns slew and takes
+       1.21 ns; then the lane filter's multiply-accumulate (27 cells)
+   * - ``fabric_clk`` setup, func
+     - +2.3 ns
+     - none
+   * - ``core_clk`` and ``fabric_clk`` hold, func and shift
+     - unchanged, since hold does not depend on the period
+     - none; the shortest scan hops (+0.086 ns) would be the first to pad if
+       the hold margin were raised
+   * - ``core_clk`` and ``fabric_clk`` setup, shift
+     - the crossing bounds are one core period, so they would shrink to
+       7.5 ns and keep over 4.7 ns
+     - none
 
 Leakage
 -------
