@@ -93,9 +93,9 @@ runs/routed.png: build/stamps/routed-picture.sha256
 	convert build/flow/routed.png -colors 32 -set comment "make routed-picture, from build/flow/route.def" PNG8:$@
 
 # Checks
-.PHONY: ci model-test cases bench mutants equivalence early floorplan-check
+.PHONY: ci model-test cases bench mutants equivalence early floorplan-check eco-bench eco-mutants
 
-ci: model-test cases bench mutants formal place equivalence early floorplan-check
+ci: model-test cases bench mutants formal place equivalence early floorplan-check eco-bench eco-mutants
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -133,6 +133,15 @@ mutants: SIGNOFF_ARGS = --only mutants
 early: SIGNOFF_ARGS = --early build/flow/place.def
 
 bench mutants:
+	$(signoff_run)
+
+# Release 1.1 on its patched copy of the sources
+eco-bench: SIGNOFF = signoff run signoff/hdm-1.1.toml -j $(THREADS)
+eco-bench: SIGNOFF_ARGS = --only lock,design,bench,coverage
+eco-mutants: SIGNOFF = signoff run signoff/hdm-1.1.toml -j $(THREADS)
+eco-mutants: SIGNOFF_ARGS = --only mutants
+
+eco-bench eco-mutants: build/eco/src.done
 	$(signoff_run)
 
 early: build/flow/place.def
@@ -200,16 +209,26 @@ sram-cones:
 	$(LAYOUT) scripts/sram_cones.tcl 2>&1 | tee build/own/sram_cones.log
 
 # Full sign-off
-# Rebuilds the layout to GDS, runs the sign-off command on it and then the own
-# checks, the mutant proofs and the timing record. The verdict line decides: PASS signs off, OPEN leaves every miss on
-# the pending list, FAIL and ERROR stop make.
-.PHONY: signoff
+# Rebuilds both releases to GDS, runs the sign-off command on each and then
+# the own checks, the mutant proofs and the timing record of release 1.0 and
+# the own checks of release 1.1. The verdict line decides: PASS signs off,
+# OPEN leaves every miss on the pending list, FAIL and ERROR stop make.
+.PHONY: signoff signoff-1.0 signoff-1.1
 
-signoff: build/flow/hdm.gds
+signoff: signoff-1.0 signoff-1.1
+	@echo "signoff: releases 1.0 and 1.1 passed"
+
+signoff-1.0: build/flow/hdm.gds
 	@mkdir -p build/signoff
 	signoff run signoff/hdm.toml -j $(THREADS) 2>&1 | tee build/signoff/hdm.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm.log || { echo "signoff: no passing verdict"; exit 1; }
 	$(MAKE) own-checks formal timing-paths
+
+signoff-1.1: build/eco/flow/hdm.gds
+	@mkdir -p build/signoff
+	signoff run signoff/hdm-1.1.toml -j $(THREADS) --out build/signoff/hdm-1.1 2>&1 | tee build/signoff/hdm-1.1.log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm-1.1.log || { echo "signoff: no passing verdict"; exit 1; }
+	$(MAKE) eco-checks
 
 # Hand-off views
 # Built from the routed layout for the chip's top level. Each timing view is
@@ -306,3 +325,183 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
 sim:
 	$(SIMULATE) -DFUNCTIONAL --top hdm_tb $(RTL) tb/hdm_stream_checker.sv tb/hdm_tb.sv $(SRAM_MODELS) \
 		tests/models/sg13g2_slgcp_1.v +test=$(TEST) +period_ns=8.333 $(PLUSARGS)
+
+# Release 1.1
+# The normalized arctangent is a set of patches in eco/, applied to a copy of
+# the sources in build/eco/src. The patched model writes the copy's vectors.
+# Release 1.0 builds from the tree as it stands.
+.PHONY: eco-source eco-synth eco-cases
+
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_NETLIST := build/eco/synth/hdm.v
+
+eco-source: build/eco/src.done
+eco-synth: $(ECO_NETLIST)
+
+build/stamps/eco-source.sha256: $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) \
+		$(shell git ls-files tests) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+# Copy, patch and generate the vectors
+build/eco/src.done: build/stamps/eco-source.sha256
+	rm -rf $(ECO_SRC) $@
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/tests/cases
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 $(ECO_SRC)/model/test_model.py
+	python3 $(ECO_SRC)/model/gen_cases.py
+	touch $@
+
+# The copy's vectors, as the patched model writes them again
+eco-cases: build/eco/src.done
+	cp -r $(ECO_SRC)/tests/cases build/eco/cases.kept
+	python3 $(ECO_SRC)/model/gen_cases.py
+	diff -r build/eco/cases.kept $(ECO_SRC)/tests/cases
+	rm -rf build/eco/cases.kept
+	@echo "eco-cases: vectors of release 1.1 match its model"
+
+build/stamps/eco-synth.sha256: build/eco/src.done $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_NETLIST): build/stamps/eco-synth.sha256
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $@ $(THREADS) $(ECO_RTL) 2>&1 | tee build/eco/synth/synth.log
+
+# ECO layout of release 1.1
+# The ECO netlist is release 1.0's routed netlist with the arctangent's
+# narrowing and input cones replaced by those of the new synthesis, the new
+# registers stitched into the chains and clocked from new leaves. The layout
+# stage has release 1.0's routed database take it on. The cells of release
+# 1.0 that it removed or moved must be exactly those that the sign-off
+# configuration of release 1.1 lists.
+.PHONY: eco-netlist eco-route eco-gds
+
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+eco-netlist: build/eco/flow/eco.v
+eco-route: build/eco/flow/route.def
+eco-gds: build/eco/flow/hdm.gds
+
+build/stamps/eco-netlist.sha256: $(ECO_NETLIST) build/flow/route.def flow/eco_netlist.py FORCE
+	$(stamp)
+
+build/stamps/eco-route.sha256: build/eco/flow/eco.v build/flow/route.def constraints/hdm_func.sdc \
+		flow/eco.tcl flow/eco_except.py signoff/hdm-1.1-frozen.toml tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/eco-gds.sha256: build/eco/flow/route.def flow/gds.py FORCE
+	$(stamp)
+
+build/eco/flow/eco.v: build/stamps/eco-netlist.sha256
+	@mkdir -p $(@D)
+	python3 -u flow/eco_netlist.py --old build/flow/route.v --def build/flow/route.def --new $(ECO_NETLIST) \
+		--liberty $(ECO_LIBERTY) --scope 'arctan\.input_' 'arctan\.narrow_' \
+		--out $@ --report build/eco/flow/eco_netlist.txt 2>&1 | tee build/eco/flow/eco_netlist.log
+
+build/eco/flow/route.def: build/stamps/eco-route.sha256
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee build/eco/flow/eco.log
+	python3 flow/eco_except.py --start build/flow/route.def --final $@ \
+		--netlist-report build/eco/flow/eco_netlist.txt --out build/eco/flow/frozen.toml \
+		--cells build/eco/flow/eco_cells.txt
+	@cmp -s build/eco/flow/frozen.toml signoff/hdm-1.1-frozen.toml || { \
+		echo "eco: the removed and moved cells differ from signoff/hdm-1.1-frozen.toml"; \
+		diff build/eco/flow/frozen.toml signoff/hdm-1.1-frozen.toml | head -20; rm -f $@; exit 1; }
+
+build/eco/flow/hdm.gds: build/stamps/eco-gds.sha256
+	python3 flow/gds.py build/eco/flow/route.def $@ 2>&1 | tee build/eco/flow/gds.log
+
+# Own checks of release 1.1
+# The chain order is compared with release 1.0's, and the paths through the
+# new cells and into the new scan links are timed with the parasitics of the
+# last full sign-off run of release 1.1.
+.PHONY: eco-checks eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check
+
+ECO_PARASITICS ?= build/signoff/hdm-1.1/parasitics
+
+eco-checks: eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check
+	@echo "eco-checks: $(words $^) passed, 0 failed"
+
+eco-chains:
+	@mkdir -p build/own/eco
+	python3 -u scripts/chain_order.py --before build/flow/route.v --after build/eco/flow/route.v 2>&1 \
+		| tee build/own/eco/chain_order.log
+
+eco-paths:
+	@mkdir -p build/own/eco
+	ECO_MODE=func ECO_CORNER=slow ECO_SPEF=$(ECO_PARASITICS)/slow_1p08V_125C.spef ECO_OUT=build/own/eco/paths_func_slow.txt \
+		$(LAYOUT) scripts/eco_paths.tcl 2>&1 | tee build/own/eco/paths_func_slow.log
+	ECO_MODE=func ECO_CORNER=fast ECO_SPEF=$(ECO_PARASITICS)/fast_1p32V_m40C.spef ECO_OUT=build/own/eco/paths_func_fast.txt \
+		$(LAYOUT) scripts/eco_paths.tcl 2>&1 | tee build/own/eco/paths_func_fast.log
+	ECO_MODE=shift ECO_CORNER=fast ECO_SPEF=$(ECO_PARASITICS)/fast_1p32V_m40C.spef ECO_OUT=build/own/eco/paths_shift_fast.txt \
+		$(LAYOUT) scripts/eco_paths.tcl 2>&1 | tee build/own/eco/paths_shift_fast.log
+
+eco-scan-sim:
+	@mkdir -p build/own/eco
+	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --netlist build/eco/flow/route.v \
+		--out build/own/eco/scan_sim 2>&1 | tee build/own/eco/scan_sim.log
+
+eco-reset-sim:
+	@mkdir -p build/own/eco
+	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --rtl $(ECO_RTL) --netlist build/eco/flow/route.v \
+		--out build/own/eco/reset_sim 2>&1 | tee build/own/eco/reset_sim.log
+
+eco-layout-figures:
+	@mkdir -p build/own/eco
+	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db build/eco/flow/route.odb \
+		--spef build/eco/flow/route.spef --out build/own/eco/layout_figures 2>&1 | tee build/own/eco/layout_figures.log
+
+eco-tm2-check:
+	@mkdir -p build/own/eco
+	python3 -u scripts/check_tm2.py build/eco/flow/hdm.gds --markers build/own/eco/tm2_check.lyrdb 2>&1 \
+		| tee build/own/eco/tm2_check.log
+
+# Hand-off views of release 1.1
+# Built and checked as release 1.0's, from the ECO layout and the last full
+# sign-off run of release 1.1. The abstract and the pin order must equal
+# release 1.0's byte for byte, so that the chip's floorplan keeps its block.
+.PHONY: eco-handoff
+
+ECO_HANDOFF_SIGNOFF ?= build/signoff/hdm-1.1
+
+eco-handoff: HANDOFF_DIR := build/eco/handoff
+eco-handoff: build/eco/handoff/hdm.lef build/handoff/hdm.lef
+	$(handoff_check)
+	python3 -u scripts/check_lef.py --lef build/eco/handoff/hdm.lef --def build/eco/flow/route.def \
+		--pin-order build/eco/handoff/hdm_pin_order.txt 2>&1 | tee build/eco/flow/handoff_lef_check.log
+	python3 -u scripts/check_liberty.py --views build/eco/handoff --out build/eco/handoff_check \
+		--signoff $(ECO_HANDOFF_SIGNOFF) --def build/eco/flow/route.def --sta "$(TIMER)" 2>&1 \
+		| tee build/eco/flow/handoff_liberty_check.log
+	@for view in hdm.lef hdm_pin_order.txt; do \
+		if cmp -s build/eco/handoff/$$view build/handoff/$$view; then \
+			echo "eco-handoff: $$view equals release 1.0's"; \
+		else echo "eco-handoff: FAIL, $$view differs from release 1.0's"; exit 1; fi; \
+	done
+	@echo "eco-handoff: PASS"
+
+build/stamps/eco-handoff.sha256: build/eco/flow/hdm.gds build/eco/flow/route.def constraints/hdm_func.sdc \
+		constraints/hdm_shift.sdc flow/handoff.tcl scripts/pin_order.py scripts/lef_antenna.tcl \
+		tools/tools.mk FORCE
+	$(stamp)
+
+build/eco/handoff/hdm.lef: build/stamps/eco-handoff.sha256
+	rm -rf build/eco/handoff
+	mkdir -p build/eco/handoff
+	cp build/eco/flow/hdm.gds build/eco/handoff/hdm.gds
+	cp build/eco/flow/route.v build/eco/handoff/hdm.v
+	HANDOFF_FROM=build/eco/flow HANDOFF_OUT=build/eco/handoff HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl \
+		2>&1 | tee build/eco/flow/handoff_extract.log
+	for view in slow:func fast:func slow:shift fast:shift; do \
+		HANDOFF_FROM=build/eco/flow HANDOFF_OUT=build/eco/handoff HANDOFF_CORNER=$${view%:*} \
+			HANDOFF_MODE=$${view#*:} $(LAYOUT) flow/handoff.tcl 2>&1 \
+			| tee build/eco/flow/handoff_$${view#*:}_$${view%:*}.log || exit 1; \
+	done
+	HANDOFF_ODB=build/eco/flow/route.odb HANDOFF_LEF=build/eco/handoff/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
+		2>&1 | tee build/eco/flow/handoff_antenna.log
+	python3 scripts/pin_order.py build/eco/flow/route.def build/eco/handoff/hdm_pin_order.txt

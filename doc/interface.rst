@@ -288,7 +288,8 @@ Demodulation
 The arithmetic below is exact. ``rnd(v, n)`` is ``floor((v + 2**(n-1)) / 2**n)``
 (rounding half up), and ``satW(v)`` clamps v to the W-bit two's-complement
 range. Every narrowing rounds and then saturates, and each saturation can be
-reached with legal inputs.
+reached with legal inputs. Where release 1.0 and release 1.1 differ, both are
+given.
 
 NCO
 ~~~
@@ -344,10 +345,39 @@ Phase and step
 ~~~~~~~~~~~~~~
 
 At the end of every block with p = 3 the older window is complete. Its sums
-are narrowed to 18 bits::
+are narrowed to 18 bits. Release 1.0 narrows each sum on its own with a fixed
+shift::
 
     XI = sat18(rnd(SI, 5))
     XQ = sat18(rnd(SQ, 5))
+
+Release 1.1 first shifts both sums by one common amount, so that the larger
+narrowed magnitude of the pair lies from 2\ :sup:`16` to 2\ :sup:`17`. For a
+24-bit sum v, ``lead(v)`` counts the bits below bit 23, from bit 22 down, that
+equal bit 23 before the first one that differs (0 to 23; 23 for 0 and -1). The
+common shift is the smaller count of the pair::
+
+    c  = min(lead(SI), lead(SQ))                    0 .. 23
+    XI = sath18(rnd(SI * 2**c, 6))
+    XQ = sath18(rnd(SQ * 2**c, 6))
+
+``SI * 2**c`` still fits in 24 bits. Against release 1.0 this is a left shift
+by c - 1 for sums below 2\ :sup:`22` in magnitude (c from 1 to 23) and a right
+shift by one for sums beyond it (c = 0). ``sath18(v)`` clamps only the high
+side, to 2\ :sup:`17` - 1. The low clamp of release 1.0 is removed because it
+can no longer be reached: the shifted sum is at least -2\ :sup:`23`, so the
+rounded value is at least -2\ :sup:`17`, and rounding half up only moves a value
+upwards. The high clamp is reached by a rounding carry at the top of the range.
+A shifted sum from 2\ :sup:`23` - 32 to 2\ :sup:`23` - 1 rounds to 2\ :sup:`17`
+and is held at 2\ :sup:`17` - 1. One example is SI = 2\ :sup:`22` - 1 with
+c = 1, and another is SI = 2\ :sup:`21` - 1 with c = 2. A pair of zero sums
+gives c = 23 and XI = XQ = 0, the same input to the CORDIC as in release 1.0.
+
+The common scale leaves the angle of the pair unchanged, so the phase and the
+step keep their format and meaning. Release 1.1 differs from release 1.0 in
+the narrowed values alone: small sums keep their significant bits, sums beyond
+2\ :sup:`22` in magnitude are no longer clamped one component at a time, and
+bits 3:0 of each sum now reach the result.
 
 The phase ``phi`` of (XI, XQ) is a 16-bit unsigned angle in units of
 2\ :sup:`-16` turn, computed by the vectoring CORDIC below. All values are

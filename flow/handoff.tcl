@@ -7,6 +7,12 @@ if {[info exists ::env(HANDOFF_OUT)]} {
 file mkdir $out
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# Take the layout of release 1.0 unless HANDOFF_FROM names another stage folder
+set from build/flow
+if {[info exists ::env(HANDOFF_FROM)]} {
+    set from $::env(HANDOFF_FROM)
+}
+
 # Extract the routed layout as sign-off does
 # This step runs in the open tools, which sign-off uses for its extraction,
 # and reads the DEF with the kit's LEF and rules, so that the nominal SPEF
@@ -17,7 +23,7 @@ if {[info exists ::env(HANDOFF_STEP)] && $::env(HANDOFF_STEP) eq "extract"} {
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-    read_def build/flow/route.def
+    read_def $from/route.def
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     write_spef $out/hdm_nominal.part.spef
     file rename -force $out/hdm_nominal.part.spef $out/hdm_nominal.spef
@@ -48,8 +54,8 @@ set liberty(fast) [list \
 if {[info exists ::env(HANDOFF_LIBERTY)]} {
     set liberty($corner) $::env(HANDOFF_LIBERTY)
 }
-puts "handoff: reading build/flow/route.odb for $library"
-read_db build/flow/route.odb
+puts "handoff: reading $from/route.odb for $library"
+read_db $from/route.odb
 foreach file $liberty($corner) {
     read_liberty $file
 }

@@ -155,7 +155,7 @@ def signoff_figures(folder, mode, corner):
     return figures, worst, references
 
 
-def check_signoff_inputs(folder, verdict):
+def check_signoff_inputs(folder, layout, verdict):
     """Sign-off must have timed this layout with these constraints."""
     report = Path(folder) / "report.json"
     try:
@@ -163,7 +163,7 @@ def check_signoff_inputs(folder, verdict):
     except (OSError, ValueError, KeyError) as error:
         verdict.fault("sign-off", f"cannot read the inputs of {report}: {error}")
         return
-    for name in ("build/flow/route.def", "constraints/hdm_func.sdc", "constraints/hdm_shift.sdc"):
+    for name in (layout, "constraints/hdm_func.sdc", "constraints/hdm_shift.sdc"):
         digest = hashlib.sha256(Path(name).read_bytes()).hexdigest()
         if inputs.get(name) != digest:
             verdict.fault("sign-off", f"{folder} was run on another {name}")
@@ -272,6 +272,8 @@ def main():
     parser = argparse.ArgumentParser(description="Time each hand-off view at a small top against the block's sign-off.")
     parser.add_argument("--views", type=Path, default=Path("build/handoff_lib"), help="folder of the views")
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff/hdm"), help="folder of a sign-off run of this layout")
+    parser.add_argument("--def", dest="layout", default="build/flow/route.def",
+                        help="routed DEF of the views, which the sign-off run must have read")
     parser.add_argument("--out", type=Path, help="work folder; default VIEWS/check")
     parser.add_argument("--tolerance", type=float, default=0.020, help="allowed optimism of the top against sign-off, ns")
     parser.add_argument("--pessimism", type=float, default=0.060,
@@ -290,7 +292,7 @@ def main():
     started = time.monotonic()
 
     print(f"check liberty: views in {arguments.views}, sign-off in {arguments.signoff}", flush=True)
-    check_signoff_inputs(arguments.signoff, verdict)
+    check_signoff_inputs(arguments.signoff, arguments.layout, verdict)
     ports = top_ports("scripts/handoff_top.v")
     rows = []
     delays = {}
