@@ -31,3 +31,7 @@ EXTRACT = openroad -no_splash -threads $(THREADS) -exit
 
 # Timer of the small top that checks the hand-off views
 TIMER = $(LAYOUT)
+
+# Netlist change of the ECO stage: a script sourced by flow/eco.tcl that has
+# the routed database take on the ECO netlist
+export ECO_TAKE_ON := tools/eco_take_on.tcl
