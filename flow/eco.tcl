@@ -79,13 +79,14 @@ puts "eco: $held cells held, [dict size $edited] of them open to new connections
 # Take on the ECO netlist
 # Cells and wires that still serve stay where they are. New cells are placed
 # beside their connections, repaired for slew, load and fanout, and routed
-# globally. The SRAM diodes and the scan chains are part of the netlist.
+# globally. The SRAM diodes and the scan chains are part of the netlist. The
+# layout tool's command for this, with its options, is named by ECO_TAKE_ON.
 # The new paths through the shifter aim at half a nanosecond of setup slack,
 # since sign-off's extraction spreads the capacitance by 12%.
-update_layout -sdc constraints/hdm_func.sdc \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -setup_margin 0.5 \
-    build/eco/flow/eco.v
+set eco_netlist build/eco/flow/eco.v
+set eco_sdc constraints/hdm_func.sdc
+set eco_setup_margin 0.5
+source $::env(ECO_TAKE_ON)
 check_placement
 report_slack "eco: taken on"
 
