@@ -102,9 +102,16 @@ model-test:
 	python3 model/test_model.py
 
 # Measure the CORDIC's phase error against atan2
-.PHONY: cordic-error
+.PHONY: cordic-error arctan-error
 cordic-error:
 	python3 model/cordic_error.py
+
+# Measure the arctangent's error table of both releases through their models
+# Release 1.1 must meet the accuracy target at every magnitude.
+arctan-error: build/eco/src.done
+	@mkdir -p build/own
+	python3 -u model/arctan_error.py --model model 2>&1 | tee build/own/arctan_error_1.0.log
+	python3 -u model/arctan_error.py --model $(ECO_SRC)/model --target 2>&1 | tee build/own/arctan_error_1.1.log
 
 # Regenerate the vectors and the sine table, which must equal the committed files
 cases:
@@ -425,7 +432,7 @@ build/eco/flow/hdm.gds: build/stamps/eco-gds.sha256
 
 ECO_PARASITICS ?= build/signoff/hdm-1.1/parasitics
 
-eco-checks: eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check
+eco-checks: eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check arctan-error
 	@echo "eco-checks: $(words $^) passed, 0 failed"
 
 eco-chains:
