@@ -120,6 +120,12 @@ from = ["framer.fifo.memory"]
 to = ["framer.loaded_open", "framer.out_tdata", "framer.out_tlast"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
+# Directed arctangent windows, beside the twelve runs of the main bench
+[[extra_bench]]
+top = "hdm_tb"
+files = ["build/eco/src/tb/hdm_stream_checker.sv", "build/eco/src/tb/hdm_tb.sv"]
+plusargs = ["+test=arctan"]
+
 # Release 1.0's routed layout, which the ECO starts from
 [frozen]
 start = "build/flow/route.def"
