@@ -512,3 +512,14 @@ build/eco/handoff/hdm.lef: build/stamps/eco-handoff.sha256
 	HANDOFF_ODB=build/eco/flow/route.odb HANDOFF_LEF=build/eco/handoff/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
 		2>&1 | tee build/eco/flow/handoff_antenna.log
 	python3 scripts/pin_order.py build/eco/flow/route.def build/eco/handoff/hdm_pin_order.txt
+
+# Picture of release 1.1 with the added cells in red and the reused ones in blue
+.PHONY: eco-picture
+eco-picture: runs/eco.png
+
+build/stamps/eco-picture.sha256: build/eco/flow/route.def build/flow/route.def flow/eco_picture.py FORCE
+	$(stamp)
+
+runs/eco.png: build/stamps/eco-picture.sha256
+	python3 flow/eco_picture.py --out build/eco/flow/eco.png 2>&1 | tee build/eco/flow/eco_picture.log
+	convert build/eco/flow/eco.png -colors 32 -set comment "make eco-picture, from build/eco/flow/route.def" PNG8:$@

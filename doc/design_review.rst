@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits, errors and mode
 changes, and timing budgets. A second reading of the plan added cases C1 to
-C5. Each row gives the failing case, its severity, the fix that is now in the
+C5. The plan of release 1.1, the normalized arctangent input made as a
+functional ECO, was reviewed in the same way and added cases E1 to E3. Each
+row gives the failing case, its severity, the fix that is now in the
 specification, and the testbench run (``+test=NAME``) or flow run that covers
 it.
 
@@ -138,3 +140,36 @@ it.
      - Three synchronizer stages on the pointer against two on the clear, and
        the clear blocks loading an output beat in its cycle.
      - ``reset_length``
+   * - E1
+     - The synthesized netlist of release 1.1 has plain flops and tied scan
+       outputs. A layout that takes it on cuts every chain of release 1.0 or
+       rebuilds all 6,530 flops, and the equivalence check, which holds
+       ``scan_en`` at 0, would not notice.
+     - serious
+     - The ECO netlist is release 1.0's routed netlist with only the
+       arctangent's cones replaced. Its scan flops keep their chains and
+       order, each new flop enters the chain just ahead of a placed register
+       of its word, and the SRAM diodes and repair cells stay.
+     - ``make eco-chains`` (release 1.0's order kept, 29 flops added), the
+       scan shift simulation and fast-corner hold of the new links
+       (``make eco-scan-sim eco-paths``), all on release 1.1
+   * - E2
+     - After the common shift the narrowed value cannot fall below -2\ :sup:`17`,
+       so the low clamp can never fire, and neither the rule that every
+       saturation is reachable nor the vector generator's clamp check holds.
+     - serious
+     - The narrowing clamps the high side only, which a rounding carry
+       reaches. The specification says why the low clamp is gone.
+     - ``arctan`` and ``saturation`` on release 1.1 (carries at
+       2\ :sup:`23` - 16 with c = 0, 2\ :sup:`22` - 1 with c = 1 and
+       2\ :sup:`21` - 1 with c = 2); the model's unit tests
+   * - E3
+     - Release 1.0's synthesis removed bits 3:0 of the lanes' hand-off sums,
+       which its narrowing never read. Pairs such as (1, 0) or (7, -3) need a
+       left shift of about 21, which reads them.
+     - serious
+     - The ECO brings back the 16 hand-off registers in the two lanes, on
+       their lanes' gated clocks, with new clock leaves and chain links. They
+       are counted in the ECO's figures and exceptions.
+     - ``arctan`` on release 1.1, pairs (1, 0), (7, -3), (6, -5), (0, -6)
+       and more within bits 3:0
