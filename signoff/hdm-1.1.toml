@@ -1,3 +1,6 @@
+# Release 1.1: the ECO of the normalized arctangent on release 1.0's layout
+# The limits are the specification's, as for release 1.0. The second file lists
+# the cells of release 1.0 that the ECO removed or moved.
 include = ["signoff/hdm.limits.toml", "signoff/hdm-1.1-frozen.toml"]
 name = "hdm-1.1"
 design = "eco/design.json"
@@ -6,6 +9,7 @@ design = "eco/design.json"
 synth = "build/eco/synth/hdm.v"
 def = "build/eco/flow/route.def"
 gds = "build/eco/flow/hdm.gds"
+
 # The layout is drawn on the kit's own LEF, whose via rules its DEF names
 [platform]
 lef = [
@@ -130,7 +134,7 @@ plusargs = ["+test=arctan"]
 [frozen]
 start = "build/flow/route.def"
 keep = ["outline", "pins", "pin_order", "placement"]
-reason = "release 1.1 is a functional ECO of release 1.0's routed layout, whose outline, pins and cells stay"
+reason = "release 1.1 is a functional ECO of release 1.0's routed layout, whose outline, pins and cells stay; the excepted cells, listed by flow/eco_except.py, are those of the arctangent's replaced narrowing and input cones that the ECO removed or reused in new places"
 
 # The ECO's own targets
 # No cell of release 1.0 is resized, and the arctangent's change stays a
