@@ -83,8 +83,11 @@ foreach {label delay selection} [list \
             incr failed
         }
     }
-    puts [format "eco paths: %s %s %s, worst %.3f ns" $mode $corner $label \
-        [get_property [lindex $paths 0] slack]]
+    set worst [get_property [lindex $paths 0] slack]
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "eco paths: %s %s %s, worst %.3f ns" $mode $corner $label $worst]
 }
 close $file
 puts "eco paths: [expr {$failed ? "FAIL, $failed paths miss" : "PASS"}]"
