@@ -98,16 +98,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair antennas on the new routes
-repair_antennas sg13g2_antennanp -ratio_margin 30
-check_placement
-
 # Fill the gaps that the new cells left
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
 # Route the changed nets in detail
+# No antenna repair runs ahead of it. On the routed database repair_antennas
+# with the routing stage's 30% margin put jumpers into 34 input nets of
+# release 1.0 that the ECO does not touch, which changed the antenna figures
+# of the abstract, so the router's own repair and the check below serve.
 detailed_route -output_drc build/eco/flow/route_drc.rpt \
     -bottom_routing_layer Metal1 -top_routing_layer TopMetal1
 check_antennas
