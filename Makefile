@@ -428,11 +428,12 @@ build/eco/flow/hdm.gds: build/stamps/eco-gds.sha256
 # The chain order is compared with release 1.0's, and the paths through the
 # new cells and into the new scan links are timed with the parasitics of the
 # last full sign-off run of release 1.1.
-.PHONY: eco-checks eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check
+.PHONY: eco-checks eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check eco-arctan-gates
 
 ECO_PARASITICS ?= build/signoff/hdm-1.1/parasitics
 
-eco-checks: eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check arctan-error
+eco-checks: eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check arctan-error \
+		eco-arctan-gates
 	@echo "eco-checks: $(words $^) passed, 0 failed"
 
 eco-chains:
@@ -463,6 +464,18 @@ eco-layout-figures:
 	@mkdir -p build/own/eco
 	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db build/eco/flow/route.odb \
 		--spef build/eco/flow/route.spef --out build/own/eco/layout_figures 2>&1 | tee build/own/eco/layout_figures.log
+
+# Run the directed arctangent case on the routed netlist of release 1.1
+# Sign-off's gate-level runs take the twelve runs of the main bench only.
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+eco-arctan-gates:
+	@mkdir -p build/own/eco
+	$(SIMULATE) -DFUNCTIONAL -nospecify --top hdm_tb $(CELL_MODELS) $(SRAM_MODELS) build/eco/flow/route.v \
+		$(ECO_SRC)/tb/hdm_stream_checker.sv $(ECO_SRC)/tb/hdm_tb.sv +test=arctan +period_ns=8.333 2>&1 \
+		| tee build/own/eco/arctan_gates.log
+	@grep -q '^BENCH PASS' build/own/eco/arctan_gates.log || { echo "eco-arctan-gates: no BENCH PASS"; exit 1; }
 
 eco-tm2-check:
 	@mkdir -p build/own/eco
