@@ -95,7 +95,8 @@ runs/routed.png: build/stamps/routed-picture.sha256
 # Checks
 .PHONY: ci model-test cases bench mutants equivalence early floorplan-check eco-bench eco-mutants
 
-ci: model-test cases bench mutants formal place equivalence early floorplan-check eco-bench eco-mutants
+ci: model-test cases bench mutants formal place equivalence early floorplan-check eco-bench eco-mutants \
+		eco-formal
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -208,6 +209,13 @@ timing-paths:
 .PHONY: formal
 formal:
 	python3 -u scripts/formal_mutants.py --out build/formal 2>&1 | tee build/formal.log
+
+# Prove release 1.1's new surviving mutant unobservable at the arctangent
+# Its other survivors lie in units that the ECO does not change, whose proofs
+# are those of release 1.0.
+.PHONY: eco-formal
+eco-formal: build/eco/src.done
+	python3 -u scripts/formal_mutants.py --release 1.1 --out build/eco/formal 2>&1 | tee build/eco/formal.log
 
 # Count the SRAM input pins whose cones scan does not observe
 .PHONY: sram-cones
@@ -433,7 +441,7 @@ build/eco/flow/hdm.gds: build/stamps/eco-gds.sha256
 ECO_PARASITICS ?= build/signoff/hdm-1.1/parasitics
 
 eco-checks: eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check arctan-error \
-		eco-arctan-gates
+		eco-arctan-gates eco-formal
 	@echo "eco-checks: $(words $^) passed, 0 failed"
 
 eco-chains:

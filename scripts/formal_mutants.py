@@ -74,6 +74,10 @@ FRAMER_SELECT = "    assign select_response = response_left & ((response_beat !=
 FRAMER_SELECT_BEAT_STUCK = "    assign select_response = response_left & (1'b0 | ~frame_open);\n"
 FRAMER_SELECT_OPEN_STUCK = "    assign select_response = response_left & ((response_beat != 2'd0) | 1'b1);\n"
 
+ARCTAN_SHIFT = "        shifted = sum <<< shift;\n"
+ARCTAN_SHIFT_BIT0_STUCK = "        shifted = (sum <<< shift) & ~24'd1;\n"
+ARCTAN_SHIFT_BIT5_STUCK = "        shifted = (sum <<< shift) & ~24'd32;\n"
+
 # A proof must pass by induction. A control must fail, with a counterexample on
 # an output, or the miter and its assumptions see nothing.
 RUNS = [
@@ -116,6 +120,24 @@ RUNS = [
         "source": "rtl/hdm_framer.sv",
         "module": "hdm_framer",
         "change": (FRAMER_SELECT, FRAMER_SELECT_OPEN_STUCK),
+    },
+    {
+        "name": "arctan_narrow_shift",
+        "kind": "proof",
+        "release": "1.1",
+        "sby": "formal/arctan_narrow_shift.sby",
+        "source": "build/eco/src/rtl/hdm_arctan.sv",
+        "module": "hdm_arctan",
+        "change": (ARCTAN_SHIFT, ARCTAN_SHIFT_BIT0_STUCK),
+    },
+    {
+        "name": "arctan_narrow_rounding_bit",
+        "kind": "control",
+        "release": "1.1",
+        "sby": "formal/arctan_narrow_shift.sby",
+        "source": "build/eco/src/rtl/hdm_arctan.sv",
+        "module": "hdm_arctan",
+        "change": (ARCTAN_SHIFT, ARCTAN_SHIFT_BIT5_STUCK),
     },
 ]
 
@@ -179,8 +201,12 @@ def judge(run, returncode, text):
     if status != "FAIL" or returncode != 2:
         raise RunError(f"control reported {status}, expected FAIL")
     # Take the step from the solver's progress, since the summary leaves out step 0
-    checked = re.findall(r"Checking assertions in step (\d+)\.\.\s*\n.*BMC failed!", text)
-    if len(checked) != 1:
+    # The last step checked before the failure is the failing one, however many
+    # progress lines the solver wrote in between.
+    if text.count("BMC failed!") != 1:
+        raise RunError("no failing step in the sby log")
+    checked = re.findall(r"Checking assertions in step (\d+)\.\.", text.split("BMC failed!")[0])[-1:]
+    if not checked:
         raise RunError("no failing step in the sby log")
     failed = re.findall(r"failed assertion \S+?\.(\w+) at ", text)
     outputs = sorted({name for name in failed if name.endswith("_equal")})
@@ -194,13 +220,15 @@ def main():
     parser.add_argument("--out", default="build/formal", help="work folder")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     parser.add_argument("--only", help="comma-separated run names")
+    parser.add_argument("--release", default="1.0", choices=["1.0", "1.1"],
+                        help="release whose surviving mutants are checked (default 1.0)")
     arguments = parser.parse_args()
 
     out = Path(arguments.out).resolve()
     mutants = out / "mutants"
     mutants.mkdir(parents=True, exist_ok=True)
 
-    runs = RUNS
+    runs = [run for run in RUNS if run.get("release", "1.0") == arguments.release]
     if arguments.only:
         wanted = arguments.only.split(",")
         unknown = sorted(set(wanted) - {run["name"] for run in RUNS})
