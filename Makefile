@@ -441,13 +441,20 @@ build/eco/flow/hdm.gds: build/stamps/eco-gds.sha256
 ECO_PARASITICS ?= build/signoff/hdm-1.1/parasitics
 
 eco-checks: eco-chains eco-paths eco-scan-sim eco-reset-sim eco-layout-figures eco-tm2-check arctan-error \
-		eco-arctan-gates eco-formal
+		eco-arctan-gates eco-formal eco-timing-paths
 	@echo "eco-checks: $(words $^) passed, 0 failed"
 
 eco-chains:
 	@mkdir -p build/own/eco
 	python3 -u scripts/chain_order.py --before build/flow/route.v --after build/eco/flow/route.v 2>&1 \
 		| tee build/own/eco/chain_order.log
+
+# Report the stall paths, the worst paths of each clock and the leakage of
+# release 1.1, as make timing-paths does for release 1.0
+.PHONY: eco-timing-paths
+eco-timing-paths:
+	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def build/eco/flow/route.def \
+		--parasitics $(ECO_PARASITICS) --out build/own/eco/timing_paths --target eco-timing-paths
 
 eco-paths:
 	@mkdir -p build/own/eco
