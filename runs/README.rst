@@ -112,3 +112,29 @@ failing paths, the diagnosis and the fix of each run.
      - 0
      - 763,768
      - ``release-1.0.rst``; same layout as S5, routed DEF identical
+   * - E1
+     - 452cfaf
+     - release 1.1, first ECO layout; sign-off without the function and power
+       checks, PASS in all 20, but the abstract's antenna figures differ from
+       release 1.0's on 34 input pins
+     - +0.180
+     - not read
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 771,516
+     - ``eco-1.1.rst``
+   * - E2
+     - 36ff918
+     - release 1.1, full sign-off of the ECO layout with its frozen table and
+       goals, PASS
+     - +0.194
+     - +3.329
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 771,488
+     - ``eco-1.1.rst``, ``signoff-1.1.txt``, ``eco-paths.rst``,
+       ``eco-stall.rst``
