@@ -54,6 +54,42 @@ to the block instance. The ``.latency`` file beside each view gives the clock
 latency from which the block's port budgets count (see below). The bounds on
 the clock crossings inside the block are left out of the views.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes the arctangent's narrowing only, as an ECO of release
+1.0's routed layout. ``make eco-handoff`` builds its views into
+``build/eco/handoff/`` and checks them as ``make handoff`` checks release
+1.0's, against release 1.1's layout and sign-off run. It fails unless the
+abstract and the pin order equal release 1.0's byte for byte, so the chip's
+floorplan, the block's place and its pin connections stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - ``hdm.gds``, ``hdm.v``
+     - replace: the cells and wires of the arctangent changed
+   * - ``hdm_slow.lib``, ``hdm_fast.lib``, ``hdm_shift_slow.lib``,
+       ``hdm_shift_fast.lib`` and their ``.latency`` files
+     - replace: written from release 1.1's layout
+   * - ``hdm_slow.spef``, ``hdm_fast.spef``
+     - replace
+   * - ``hdm_func.sdc``, ``hdm_shift.sdc``
+     - replace: the constraints are the same, but the register from which
+       the port budgets count is chosen anew from release 1.1's clock tree
+   * - ``hdm.lef``, ``hdm_pin_order.txt``
+     - keep: equal to release 1.0's
+
+The port budgets count from 1.618 ns at the slow corner, 2 ps later than in
+release 1.0, and the views are at most 11 ps optimistic against sign-off
+(run E2, ``scan_out[2]`` hold at the fast corner). Power at the workload is
+70.4 mW at the typical corner, leakage 62.5 uW at the slow corner and the
+static IR drop 0.146% (run E2). The other figures on this page are release
+1.0's and hold for release 1.1 where they concern the outline, pins, grid
+and clocks.
+
 Outline and pins
 ----------------
 
@@ -415,9 +451,10 @@ Known gaps
        without cell delays
      - 70.1 mW
      - S5
-   * - The arctangent loses accuracy for small vectors (no guard bits in the
-       CORDIC)
-     - 0.6 degrees worst at magnitude 2\ :sup:`8`, 4.2 at 2\ :sup:`5`
-     - ``make cordic-error``
+   * - Release 1.0's arctangent loses accuracy for small vectors (fixed
+       narrowing, no guard bits in the CORDIC); release 1.1 mends it
+     - release 1.0: 2,933 LSB (16 degrees) worst at a 24-bit magnitude of
+       2\ :sup:`8`; release 1.1: 3.76 LSB worst at any magnitude
+     - ``make arctan-error``
 
 The other gaps of verification are listed in ``doc/verification.rst``.

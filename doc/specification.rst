@@ -388,3 +388,37 @@ starting utilization and 1.6:1 that sets the core at 2,418.72 x 1,508.22 um
 (399 rows of 5,039 sites) and the die at 2,438.88 x 1,530.90 um. An RTL change
 after the freeze needs a reason from a report, a review finding or a failing
 test, written in its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the arctangent's narrowing after hand-off, as a
+functional ECO of release 1.0's routed layout. Both window sums of a pair are
+shifted by one common amount before the rounding, so that the larger narrowed
+magnitude lies from 2\ :sup:`16` to 2\ :sup:`17` (interface specification,
+section Phase and step). The ports, the phase and the step keep their formats.
+
+The common shift is found in the arctangent's input stage, which already
+selects the lane: it is the number of leading zeros of the two sums' bits that
+differ from their sign, taken together, which equals the smaller of the two
+counts of redundant sign bits. A five-bit register carries it beside the
+selected sums. The narrowing stage shifts, rounds and clamps. The arctangent
+keeps its latency, so the state store's write slot for the new phase and the
+framer's reordering do not move. The new logic lies behind the arctangent's
+stall-gated clock. The shift reads bits 3:0 of the lanes' hand-off sums,
+which release 1.0's synthesis had removed, so the 16 hand-off registers come
+back behind each lane's gated clock.
+
+Release 1.0's RTL, tests, constraints and scripts are unchanged, and ``make
+gds`` still builds its routed DEF. The change to the arctangent and to the
+model, the vector generator and the testbench is a set of patches in
+``eco/``, which make applies to a copy of the sources. The copy is
+synthesized, and an ECO netlist is made from release 1.0's routed netlist:
+the arctangent's narrowing and input cones are replaced by the new
+synthesis's, each of the 29 new registers enters a scan chain just ahead of a
+register of its word, and the new registers are clocked from four new leaf
+drivers beside the tree's leaves, since every leaf already holds up to the
+fanout limit of 8. The layout stage has release 1.0's routed database take
+on that netlist with every kept cell locked, fills and routes it. Release
+1.1 has its own sign-off configuration, with the same limits and a frozen
+table against release 1.0's routed layout.

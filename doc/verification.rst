@@ -131,6 +131,103 @@ undecided, and a bounded run reached step 46 with no difference. The framer's
 proof uses the project's model of the clock gate, not the kit's cell. The
 sign-off command still counts both mutants as survivors.
 
+Release 1.1
+-----------
+
+Release 1.1 is verified with the same testbench and its own model. The
+patches in ``eco/`` change the model, the vector generator and the testbench
+beside the arctangent, and ``make eco-source`` applies them to a copy of the
+sources in ``build/eco/src``, runs the patched model's unit tests and writes
+the copy's vector sets. Release 1.0's model, vectors and testbench therefore
+still check release 1.0. The model's new unit tests cover the common shift
+with hand-computed values: a zero pair, pairs of -1 and 1, -2\ :sup:`23` on
+either component, every shift count from 0 to 23, sums beyond 2\ :sup:`22`,
+the rounding carry at the top of the range and sums within bits 3:0.
+
+All twelve runs above pass on release 1.1 against its own vectors, with the
+same 2,086 block cycles in the workload run. In the ``saturation`` run the
+boundary windows now sit at the new narrowing's limits (2\ :sup:`22` - 16,
+which carries to 2\ :sup:`17` and is held at 2\ :sup:`17` - 1, and
+2\ :sup:`22` - 32, -2\ :sup:`22` and 2\ :sup:`22` on each component), and the
+generator checks that the narrowing clamps only high and that every other
+clamp is reached in both directions. The main bench holds twelve runs, so the
+directed windows run as an extra bench, ``arctan``, at N = 8 over two NCO
+steps. Their older-window sums are searched through the block's real inputs
+and checked by the generator against the model. They are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Sum pairs (common shift)
+   * - zero and unit pairs
+     - (0, 0), (0, -1), (-1, 0), (-1, -1) (23); (1, 0), (-1, 1), (1, -1),
+       (1, 1), (1, -2) (22); (-3, 2) (21)
+   * - most negative sums
+     - (-2\ :sup:`23`, -40,000) and (40,000, -2\ :sup:`23`) (0)
+   * - every shift count
+     - one pair for each count from 0 to 23
+   * - beyond 2\ :sup:`22`, which release 1.0 clamps one component at a time
+     - (5,872,026, 5,872,026), (-5,872,026, -5,872,026), (7,000,000,
+       4,500,000), (-4,400,000, -7,300,000), (2\ :sup:`22`, -1,000),
+       (-2\ :sup:`22` - 1, 5,000) (0)
+   * - rounding carry at the top of the range
+     - (2\ :sup:`23` - 16, 30,000) (0), (2\ :sup:`22` - 1, -150,000) (1),
+       (90,000, 2\ :sup:`21` - 1) (2)
+   * - sums within bits 3:0 of the hand-off registers
+     - (6, -5), (7, -3), (-8, 5), (0, -6) (20)
+
+The ``arctan`` run passes on release 1.1's RTL in sign-off's simulator and on
+its routed netlist (``make eco-arctan-gates``), and fails on release 1.0's RTL
+and routed netlist (16 beats wrong, in every step frame of the case).
+
+Coverage and mutants were measured on release 1.1 by sign-off (run E2): 100%
+of lines (863) and branches (378), 28 of 30 mutants caught with one proved
+equivalent and one set aside, and 19 of 20 in control logic. Three mutants
+survive. Two are release 1.0's survivors in the FIFO and the framer, which
+the ECO does not change, and their proofs above stand. The third is new: bit
+0 of the shifted sum stuck at 0 in the arctangent's narrowing. Rounding adds
+32 and drops six bits, so bits 0 to 4 of the shifted sum never reach the
+narrowed value. ``make eco-formal`` proves the arctangent and this mutant
+equal at every output, under a reset rule of one core edge (k-induction,
+depth 3, about 65 s), and its control, bit 5 stuck at 0, gives a
+counterexample on ``phase_value`` and ``step_value`` at step 39 (about
+4.5 minutes in yices).
+
+Own checks of release 1.1, run by ``make signoff`` after its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+   * - release 1.0's chain order kept, with each new register just ahead of
+       a register of its word
+     - ``eco-chains``
+   * - setup at the slow corner and hold at the fast corner of the paths
+       through the new cells and into the new scan links, with sign-off's
+       parasitics
+     - ``eco-paths``
+   * - scan shift, reset release, layout figures and TopMetal2, as for
+       release 1.0
+     - ``eco-scan-sim``, ``eco-reset-sim``, ``eco-layout-figures``,
+       ``eco-tm2-check``
+   * - the arctangent error table against the accuracy target
+     - ``arctan-error``
+   * - the directed case on the routed netlist
+     - ``eco-arctan-gates``
+   * - the new surviving mutant unobservable
+     - ``eco-formal``
+
+Each was seen to fail on a bad input: the chain check on a netlist with the
+scan inputs of two registers of one chain swapped, the path check on
+parasitics with twenty times the capacitance (setup -110.6 ns) and on a cell
+list that names a cell missing from the layout, the error table check on
+release 1.0's model, and the directed case on release 1.0's routed netlist.
+The ECO stage's list of removed and moved cells (``flow/eco_except.py``)
+failed when one cell of the replaced cones was left out of the netlist
+report.
+
 Known gaps
 ----------
 
@@ -141,52 +238,133 @@ Known gaps
 - The simulations have no synchronizer delay, so a fault that needs a
   metastable first stage (an asynchronous clear instead of a synchronized
   one) cannot show. The crossings check judges structure only.
-- The CORDIC of the specification keeps no guard bits, so its truncated
-  shifts lose most of the angle of a small vector. The table gives its error
-  against ``atan2`` in double precision, over 65,536 angles of one turn, for
-  the vector rounded to the 18-bit input grid (``python3
-  model/cordic_error.py``, the model's CORDIC). One LSB is 2\ :sup:`-16`
-  turn (0.0055 degrees).
+- The arctangent of release 1.0 narrows each sum with a fixed shift, and its
+  CORDIC keeps no guard bits, so the truncated shifts lose most of the angle
+  of a small vector, and sums beyond 2\ :sup:`22` are clamped one component
+  at a time. Release 1.1 shifts both sums by a common amount first (interface
+  specification, section Phase and step). The table gives the error of both
+  releases against ``atan2`` in double precision of the integer 24-bit pair,
+  over 65,536 angles of one turn, by magnitude of the pair. It comes from
+  ``make arctan-error`` at commit f295765, which drives each release's model
+  through its block path. One LSB is 2\ :sup:`-16` turn (0.0055 degrees).
+  Release 1.1 meets the target of at most 4.5 LSB worst and 1.5 LSB RMS at
+  every magnitude, and release 1.0 misses it at 16 of the 20.
 
   .. list-table::
      :header-rows: 1
 
      * - Magnitude
-       - Worst (LSB)
-       - RMS (LSB)
-       - Worst (degrees)
-       - RMS (degrees)
+       - 1.0 worst (LSB)
+       - 1.0 RMS (LSB)
+       - 1.1 worst (LSB)
+       - 1.1 RMS (LSB)
+     * - 2\ :sup:`4`
+       - 32631.75
+       - 18215.42
+       - 2.17
+       - 1.12
+     * - 2\ :sup:`5`
+       - 7376.78
+       - 3073.81
+       - 2.67
+       - 1.25
+     * - 2\ :sup:`6`
+       - 9416.48
+       - 4252.56
+       - 2.69
+       - 1.28
+     * - 2\ :sup:`7`
+       - 5826.64
+       - 2746.58
+       - 3.16
+       - 1.21
+     * - 2\ :sup:`8`
+       - 2933.34
+       - 1140.76
+       - 3.16
+       - 1.22
+     * - 2\ :sup:`9`
+       - 1505.92
+       - 595.05
+       - 3.05
+       - 1.14
+     * - 2\ :sup:`10`
+       - 828.38
+       - 280.06
+       - 3.66
+       - 1.17
+     * - 2\ :sup:`11`
+       - 443.66
+       - 162.53
+       - 3.66
+       - 1.15
+     * - 2\ :sup:`12`
+       - 225.24
+       - 74.16
+       - 3.66
+       - 1.18
+     * - 2\ :sup:`13`
+       - 138.97
+       - 40.23
+       - 3.76
+       - 1.16
+     * - 2\ :sup:`14`
+       - 62.13
+       - 19.11
+       - 3.74
+       - 1.18
+     * - 2\ :sup:`15`
+       - 40.07
+       - 10.37
+       - 3.19
+       - 1.17
+     * - 2\ :sup:`16`
+       - 17.98
+       - 4.89
+       - 3.10
+       - 1.17
      * - 2\ :sup:`17`
+       - 9.04
+       - 2.46
        - 3.04
        - 1.17
-       - 0.017
-       - 0.006
-     * - 2\ :sup:`14`
-       - 4.06
-       - 1.19
-       - 0.022
-       - 0.007
-     * - 2\ :sup:`11`
-       - 15.25
-       - 4.66
-       - 0.084
-       - 0.026
-     * - 2\ :sup:`8`
-       - 111.92
-       - 38.36
-       - 0.615
-       - 0.211
-     * - 2\ :sup:`5`
-       - 770.21
-       - 262.20
-       - 4.231
-       - 1.440
+     * - 2\ :sup:`18`
+       - 6.02
+       - 1.65
+       - 3.02
+       - 1.17
+     * - 2\ :sup:`19`
+       - 4.01
+       - 1.20
+       - 3.01
+       - 1.17
+     * - 2\ :sup:`20`
+       - 4.00
+       - 1.17
+       - 3.01
+       - 1.17
+     * - 2\ :sup:`21`
+       - 3.00
+       - 1.17
+       - 3.00
+       - 1.17
+     * - 2\ :sup:`22`
+       - 3.00
+       - 1.17
+       - 3.00
+       - 1.17
+     * - 1.4 x 2\ :sup:`22`
+       - 1036.00
+       - 735.87
+       - 3.00
+       - 1.17
 
-  Down to a magnitude of 2\ :sup:`11` the error stays within 0.1 degree. Below
-  it the error grows about eightfold for every factor of eight in magnitude, and
-  has a bias (13 LSB mean at 2\ :sup:`8`, 112 LSB at 2\ :sup:`5`), so
-  positions in a deep fade get phase steps with degrees of error. Guard bits
-  in the CORDIC would be a change of the specification and are not made.
+  Below 2\ :sup:`19` the error of release 1.0 grows about twofold for every
+  halving of the magnitude, so positions in a deep fade get phase steps with
+  degrees of error; an integrator who keeps release 1.0 keeps this gap. The
+  error of release 1.1 is that of the CORDIC on an input of 2\ :sup:`16` to
+  2\ :sup:`17`. ``make cordic-error`` still gives the CORDIC's own error on
+  the 18-bit grid.
 - The equivalence of the final netlist to the RTL rests on random cycles for
   421 of 22,022 compare points in the arctangent.
 - The density rules were not run, since the block has no metal fill. The
