@@ -381,6 +381,9 @@ eco-cases: build/eco/src.done
 	rm -rf build/eco/cases.kept
 	@echo "eco-cases: vectors of release 1.1 match its model"
 
+# The copy's RTL is written by the rule above
+$(ECO_RTL): build/eco/src.done ;
+
 build/stamps/eco-synth.sha256: build/eco/src.done $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
