@@ -366,7 +366,8 @@ Known gaps
   2\ :sup:`17`. ``make cordic-error`` still gives the CORDIC's own error on
   the 18-bit grid.
 - The equivalence of the final netlist to the RTL rests on random cycles for
-  421 of 22,022 compare points in the arctangent.
+  421 of 22,022 compare points in the arctangent (release 1.0), and for 419 of
+  22,109 in release 1.1.
 - The density rules were not run, since the block has no metal fill. The
   SRAMs are black boxes in DRC and LVS. The kit's antenna deck, changed by
   hand so that no diode is counted, was run once on the GDS of run S2 and

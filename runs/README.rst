@@ -138,3 +138,16 @@ failing paths, the diagnosis and the fix of each run.
      - 771,488
      - ``eco-1.1.rst``, ``signoff-1.1.txt``, ``eco-paths.rst``,
        ``eco-stall.rst``
+   * - Release 1.1
+     - 9e58a33
+     - ``make signoff`` (both releases), ``make handoff eco-handoff`` and
+       ``signoff run --release`` on both configurations from a clean
+       checkout, all PASS, nothing open
+     - +0.194
+     - +3.329
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 771,488
+     - ``release-1.1.rst``; same layouts as S5 and E2, routed DEFs identical
