@@ -28,7 +28,12 @@ set_register_policy keep
 set_keep_registers
 
 read_slang -top hdm {*}$rtl
-read_sdc -read_dir /opt/signoff constraints/hdm_func.sdc
+# Release 1.0's constraints, or those that SYNTH_SDC names
+set sdc constraints/hdm_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Keep the inner stages beside the netlist as hints for the equivalence check
 synthesize -stages [file dirname $netlist]/stages
