@@ -28,7 +28,7 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 # Read the functional constraints
 # A stage behind the tree sets ::clock_tree_built first, so that the port
 # budgets count from the mean clock arrival of the registers.
-read_sdc constraints/hdm_func.sdc
+read_sdc $sdc
 
 # Keep latches, tri-states and special cells out of repair
 set_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}

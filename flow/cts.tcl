@@ -1,11 +1,16 @@
 # Clock tree
 
-set start_def build/flow/place.def
+source flow/config.tcl
+set start_def $flow_dir/place.def
 source flow/corners.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set srams [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
-set sram_advance 0.9
+
+# SRAM clock advance, unless the configuration sets its own
+if {![info exists sram_advance]} {
+    set sram_advance 0.9
+}
 
 # Clock arrival at a pin, midway between early and late, at one corner
 proc clock_arrival {pin corner} {
@@ -54,7 +59,7 @@ clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 
 # Count the port budgets from the tree
 set ::clock_tree_built 1
-read_sdc constraints/hdm_func.sdc
+read_sdc $sdc
 estimate_parasitics -placement
 
 # Check the advance of each SRAM clock
@@ -96,11 +101,11 @@ report_design_area
 report_clock_skew -digits 3
 report_corners "cts: repaired"
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
-    > build/flow/cts_setup.rpt
+    > $flow_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
-    > build/flow/cts_hold.rpt
+    > $flow_dir/cts_hold.rpt
 
 # Save the stage
-write_def build/flow/cts.def
-write_db build/flow/cts.odb
-puts "cts: wrote build/flow/cts.def"
+write_def $flow_dir/cts.def
+write_db $flow_dir/cts.odb
+puts "cts: wrote $flow_dir/cts.def"

@@ -1,5 +1,6 @@
 # Floorplan
 
+source flow/config.tcl
 source flow/setup.tcl
 source flow/scan.tcl
 
@@ -38,6 +39,12 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+
+# Keep the outline of a configuration that fixes it
+if {[info exists outline_rows]} {
+    set rows $outline_rows
+    set sites $outline_sites
+}
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.0f um2 in %d rows of %d sites" \
     $cell_area $macro_area $core_area $rows $sites]
 
@@ -188,6 +195,6 @@ source flow/pins.tcl
 source flow/pdn.tcl
 
 # Save the stage
-write_def build/flow/floorplan.def
-write_db build/flow/floorplan.odb
-puts "floorplan: wrote build/flow/floorplan.def"
+write_def $flow_dir/floorplan.def
+write_db $flow_dir/floorplan.odb
+puts "floorplan: wrote $flow_dir/floorplan.def"

@@ -1,6 +1,7 @@
 # Placement
 
-set start_def build/flow/floorplan.def
+source flow/config.tcl
+set start_def $flow_dir/floorplan.def
 
 # Read the design and keep the messages for the checks
 tee -variable setup_messages {source flow/setup.tcl}
@@ -10,7 +11,7 @@ hold_scan_nets 1
 
 # Place globally
 global_placement -timing_driven -density 0.6
-write_def build/flow/global_place.def
+write_def $flow_dir/global_place.def
 
 # Stitch the chains and buffer the shift enable
 stitch_scan_chains
@@ -42,7 +43,7 @@ check_placement
 estimate_parasitics -placement
 report_design_area
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
-    > build/flow/place_setup.rpt
+    > $flow_dir/place_setup.rpt
 foreach clock {core_clk fabric_clk} {
     set path [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
     puts [format "place: %s worst setup slack %.3f ns" $clock [get_property $path slack]]
@@ -50,9 +51,9 @@ foreach clock {core_clk fabric_clk} {
 report_tns -digits 3
 
 # Save the stage
-write_def build/flow/place.def
-write_db build/flow/place.odb
-write_verilog build/flow/place.v
-puts "place: wrote build/flow/place.def"
+write_def $flow_dir/place.def
+write_db $flow_dir/place.odb
+write_verilog $flow_dir/place.v
+puts "place: wrote $flow_dir/place.def"
 
 source flow/checks.tcl

@@ -1,7 +1,8 @@
 # Routing
 
 set ::clock_tree_built 1
-set start_def build/flow/cts.def
+source flow/config.tcl
+set start_def $flow_dir/cts.def
 source flow/corners.tcl
 
 set block [ord::get_db_block]
@@ -78,14 +79,15 @@ check_placement
 # The router writes the congestion report only where an edge of the grid is
 # over its capacity, so a report that exists stops the stage.
 proc check_overflow {} {
-    if {[file exists build/flow/congestion.rpt]} {
-        error "route: the global routes overflow, see build/flow/congestion.rpt"
+    global flow_dir
+    if {[file exists $flow_dir/congestion.rpt]} {
+        error "route: the global routes overflow, see $flow_dir/congestion.rpt"
     }
 }
 
 # Route globally
-file delete -force build/flow/congestion.rpt
-global_route -congestion_report_file build/flow/congestion.rpt -congestion_iterations 100 -verbose
+file delete -force $flow_dir/congestion.rpt
+global_route -congestion_report_file $flow_dir/congestion.rpt -congestion_iterations 100 -verbose
 check_overflow
 estimate_parasitics -global_routing
 report_corners "route: global"
@@ -96,8 +98,8 @@ report_corners "route: global"
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-file delete -force build/flow/congestion.rpt
-global_route -congestion_report_file build/flow/congestion.rpt -congestion_iterations 100 -verbose
+file delete -force $flow_dir/congestion.rpt
+global_route -congestion_report_file $flow_dir/congestion.rpt -congestion_iterations 100 -verbose
 check_overflow
 estimate_parasitics -global_routing
 report_corners "route: repaired"
@@ -113,32 +115,32 @@ global_connect
 check_placement
 
 # Route in detail
-detailed_route -output_drc build/flow/route_drc.rpt \
+detailed_route -output_drc $flow_dir/route_drc.rpt \
     -bottom_routing_layer Metal1 -top_routing_layer TopMetal1
 check_antennas
 
 # Save the stage
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
-write_def build/flow/route.def
-write_db build/flow/route.odb
-write_verilog build/flow/route.v
-puts "route: wrote build/flow/route.def"
+write_def $flow_dir/route.def
+write_db $flow_dir/route.odb
+write_verilog $flow_dir/route.v
+puts "route: wrote $flow_dir/route.def"
 
 # Time the routed layout from extracted wires
 # Both corners read the nominal extraction. Sign-off spreads capacitance by
 # 12% each way, so the slow corner reads a little better here than there.
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef build/flow/route.spef
-read_spef -corner slow build/flow/route.spef
-read_spef -corner fast build/flow/route.spef
+write_spef $flow_dir/route.spef
+read_spef -corner slow $flow_dir/route.spef
+read_spef -corner fast $flow_dir/route.spef
 report_design_area
 report_clock_skew -digits 3
 report_corners "route: extracted"
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
-    > build/flow/route_setup.rpt
+    > $flow_dir/route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
-    > build/flow/route_hold.rpt
+    > $flow_dir/route_hold.rpt
 
 # Report slew, load and fanout
 # The SRAM diodes count as loads in the fanout report, and sign-off leaves

@@ -16,11 +16,11 @@ if {[info exists start_def]} {
     puts "setup: reading $start_def"
     read_def $start_def
 } else {
-    puts "setup: reading build/synth/hdm.v"
-    read_verilog build/synth/hdm.v
+    puts "setup: reading $netlist"
+    read_verilog $netlist
     link_design hdm
 }
-read_sdc constraints/hdm_func.sdc
+read_sdc $sdc
 
 # Keep latches, tri-states and special cells out of repair
 set_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}

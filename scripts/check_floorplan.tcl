@@ -1,7 +1,8 @@
 # Floorplan and scan check
 
 # Read the placed design, or another DEF given in FLOORPLAN_DEF
-set start_def build/flow/place.def
+source flow/config.tcl
+set start_def $flow_dir/place.def
 if {[info exists ::env(FLOORPLAN_DEF)]} {
     set start_def $::env(FLOORPLAN_DEF)
 }
