@@ -554,3 +554,113 @@ build/stamps/eco-picture.sha256: build/eco/flow/route.def build/flow/route.def f
 runs/eco.png: build/stamps/eco-picture.sha256
 	python3 flow/eco_picture.py --out build/eco/flow/eco.png 2>&1 | tee build/eco/flow/eco_picture.log
 	convert build/eco/flow/eco.png -colors 32 -set comment "make eco-picture, from build/eco/flow/route.def" PNG8:$@
+
+# Release 1.2, the 140 MHz grade
+# The grade's RTL is release 1.1's with the files of grade/rtl put in their
+# place, in build/grade/src. Its testbench, model and vectors are release
+# 1.1's. The flow runs with the grade's settings, which keep release 1.0's
+# outline and write into build/grade.
+.PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-route grade-gds grade-trial
+
+GRADE_SRC := build/grade/src
+GRADE_FILES := $(sort $(wildcard grade/rtl/*.sv))
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL))
+GRADE_SDC := constraints/hdm-140_func.sdc
+GRADE_NETLIST := build/grade/synth/hdm.v
+GRADE_LAYOUT = FLOW_SETTINGS=flow/hdm-140.tcl $(LAYOUT)
+GRADE_FLOW := build/grade/flow
+
+grade-source: build/grade/src.done
+grade-synth: $(GRADE_NETLIST)
+grade-floorplan: $(GRADE_FLOW)/floorplan.def
+grade-place: $(GRADE_FLOW)/place.def
+grade-cts: $(GRADE_FLOW)/cts.def
+grade-route: $(GRADE_FLOW)/route.def
+grade-gds: $(GRADE_FLOW)/hdm.gds
+
+build/stamps/grade-source.sha256: build/eco/src.done $(ECO_RTL) $(GRADE_FILES) FORCE
+	$(stamp)
+
+build/grade/src.done: build/stamps/grade-source.sha256
+	rm -rf $(GRADE_SRC) $@
+	mkdir -p $(GRADE_SRC)/rtl
+	cp $(ECO_RTL) $(GRADE_SRC)/rtl/
+	cp $(GRADE_FILES) $(GRADE_SRC)/rtl/
+	touch $@
+
+$(GRADE_RTL): build/grade/src.done ;
+
+build/stamps/grade-synth.sha256: build/grade/src.done $(GRADE_RTL) $(GRADE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/grade-floorplan.sha256: $(GRADE_NETLIST) $(GRADE_SDC) flow/config.tcl flow/hdm-140.tcl flow/setup.tcl \
+		flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/grade-place.sha256: $(GRADE_FLOW)/floorplan.def $(GRADE_SDC) flow/config.tcl flow/hdm-140.tcl \
+		flow/setup.tcl flow/scan.tcl flow/place.tcl flow/checks.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/grade-cts.sha256: $(GRADE_FLOW)/place.def $(GRADE_SDC) flow/config.tcl flow/hdm-140.tcl \
+		flow/corners.tcl flow/cts.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/grade-route.sha256: $(GRADE_FLOW)/cts.def $(GRADE_SDC) flow/config.tcl flow/hdm-140.tcl \
+		flow/corners.tcl flow/route.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/grade-gds.sha256: $(GRADE_FLOW)/route.def flow/gds.py FORCE
+	$(stamp)
+
+$(GRADE_NETLIST): build/stamps/grade-synth.sha256
+	@mkdir -p $(@D)
+	SYNTH_SDC=$(GRADE_SDC) $(SYNTHESIZE) $@ $(THREADS) $(GRADE_RTL) 2>&1 | tee build/grade/synth/synth.log
+
+$(GRADE_FLOW)/floorplan.def: build/stamps/grade-floorplan.sha256
+	@mkdir -p $(@D)
+	$(GRADE_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(GRADE_FLOW)/floorplan.log
+
+$(GRADE_FLOW)/place.def: build/stamps/grade-place.sha256
+	$(GRADE_LAYOUT) flow/place.tcl 2>&1 | tee $(GRADE_FLOW)/place.log
+
+$(GRADE_FLOW)/cts.def: build/stamps/grade-cts.sha256
+	$(GRADE_LAYOUT) flow/cts.tcl 2>&1 | tee $(GRADE_FLOW)/cts.log
+
+$(GRADE_FLOW)/route.def: build/stamps/grade-route.sha256
+	$(GRADE_LAYOUT) flow/route.tcl 2>&1 | tee $(GRADE_FLOW)/route.log
+
+$(GRADE_FLOW)/hdm.gds: build/stamps/grade-gds.sha256
+	python3 flow/gds.py $(GRADE_FLOW)/route.def $@ 2>&1 | tee $(GRADE_FLOW)/gds.log
+
+# Trial of release 1.1's RTL at 7.142 ns
+# Synthesis and placement with the grade's constraints, settings and outline,
+# then the worst placed path into each unit.
+TRIAL := build/grade/trial
+
+grade-trial: build/eco/src.done
+	@mkdir -p $(TRIAL)/synth $(TRIAL)/flow
+	SYNTH_SDC=$(GRADE_SDC) $(SYNTHESIZE) $(TRIAL)/synth/hdm.v $(THREADS) $(ECO_RTL) 2>&1 | tee $(TRIAL)/synth/synth.log
+	GRADE_DIR=$(TRIAL) $(GRADE_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(TRIAL)/flow/floorplan.log
+	GRADE_DIR=$(TRIAL) $(GRADE_LAYOUT) flow/place.tcl 2>&1 | tee $(TRIAL)/flow/place.log
+	GRADE_DIR=$(TRIAL) UNIT_PATHS=$(TRIAL)/paths_by_unit.txt $(GRADE_LAYOUT) scripts/unit_paths.tcl 2>&1 \
+		| tee $(TRIAL)/unit_paths.log
+
+# Checks of the grade
+.PHONY: grade-bench grade-mutants grade-early grade-equivalence
+
+grade-bench: SIGNOFF = signoff run signoff/hdm-140.toml -j $(THREADS)
+grade-bench: SIGNOFF_ARGS = --only lock,design,bench,coverage
+grade-mutants: SIGNOFF = signoff run signoff/hdm-140.toml -j $(THREADS)
+grade-mutants: SIGNOFF_ARGS = --only mutants
+grade-early: SIGNOFF = signoff run signoff/hdm-140.toml -j $(THREADS)
+grade-early: SIGNOFF_ARGS = --early $(GRADE_FLOW)/place.def
+
+grade-bench grade-mutants: build/grade/src.done
+	$(signoff_run)
+
+grade-early: $(GRADE_FLOW)/place.def
+	$(signoff_run)
+
+grade-equivalence: $(GRADE_FLOW)/place.def
+	$(EQUIVALENCE) $(GRADE_NETLIST) $(GRADE_FLOW)/place.v build/grade/equivalence $(GRADE_RTL) 2>&1 \
+		| tee build/grade/equivalence.log
