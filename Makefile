@@ -634,7 +634,8 @@ $(GRADE_FLOW)/hdm.gds: build/stamps/grade-gds.sha256
 
 # Trial of release 1.1's RTL at 7.142 ns
 # Synthesis and placement with the grade's constraints, settings and outline,
-# then the worst placed path into each unit.
+# then the worst placed path into each unit. The clock tree and routing of the
+# trial follow, to see what placement does not.
 TRIAL := build/grade/trial
 
 grade-trial: build/eco/src.done
@@ -644,6 +645,8 @@ grade-trial: build/eco/src.done
 	GRADE_DIR=$(TRIAL) $(GRADE_LAYOUT) flow/place.tcl 2>&1 | tee $(TRIAL)/flow/place.log
 	GRADE_DIR=$(TRIAL) UNIT_PATHS=$(TRIAL)/paths_by_unit.txt $(GRADE_LAYOUT) scripts/unit_paths.tcl 2>&1 \
 		| tee $(TRIAL)/unit_paths.log
+	GRADE_DIR=$(TRIAL) $(GRADE_LAYOUT) flow/cts.tcl 2>&1 | tee $(TRIAL)/flow/cts.log
+	GRADE_DIR=$(TRIAL) $(GRADE_LAYOUT) flow/route.tcl 2>&1 | tee $(TRIAL)/flow/route.log
 
 # Checks of the grade
 .PHONY: grade-bench grade-mutants grade-early grade-equivalence
