@@ -585,7 +585,7 @@ build/grade/src.done: build/stamps/grade-source.sha256
 	rm -rf $(GRADE_SRC) $@
 	mkdir -p $(GRADE_SRC)/rtl
 	cp $(ECO_RTL) $(GRADE_SRC)/rtl/
-	cp $(GRADE_FILES) $(GRADE_SRC)/rtl/
+	$(if $(GRADE_FILES),cp $(GRADE_FILES) $(GRADE_SRC)/rtl/)
 	touch $@
 
 $(GRADE_RTL): build/grade/src.done ;
