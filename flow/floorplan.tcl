@@ -80,12 +80,15 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
 # Share the free height among the bands
-# Lane bands and the middle channel take 240 : 200 : 240 of what the four SRAM
-# rows and the two 30 um margins leave.
+# Lane bands and the middle channel take the configuration's shares of what
+# the four SRAM rows and the two 30 um margins leave, 240 : 200 : 240 in
+# release 1.0.
 set margin 30.0
 set free_height [expr {$core_height - 4 * $sram_height - 2 * $margin}]
-set lane_band [expr {$free_height * 240.0 / 680.0}]
-set middle_band [expr {$free_height * 200.0 / 680.0}]
+lassign $band_shares lane_share middle_share
+set band_sum [expr {2.0 * $lane_share + $middle_share}]
+set lane_band [expr {$free_height * $lane_share / $band_sum}]
+set middle_band [expr {$free_height * $middle_share / $band_sum}]
 
 # Snap to rows and sites, which also keeps every macro on the manufacturing grid
 proc snap_row {y} {
@@ -103,10 +106,13 @@ set row_y(3) [snap_row [expr {$row_y(2) + $sram_height + $middle_band}]]
 set row_y(4) [snap_row [expr {$row_y(3) + $sram_height + $lane_band}]]
 
 # Share the free width among the columns
-# West column, vertical channel and east column take 250 : 120 : 400.
+# West column, vertical channel and east column take the configuration's
+# shares, 250 : 120 : 400 in release 1.0.
 set free_width [expr {$core_width - 2 * $sram_width}]
-set west_column [expr {$free_width * 250.0 / 770.0}]
-set channel [expr {$free_width * 120.0 / 770.0}]
+lassign $column_shares west_share channel_share east_share
+set share_sum [expr {double($west_share + $channel_share + $east_share)}]
+set west_column [expr {$free_width * $west_share / $share_sum}]
+set channel [expr {$free_width * $channel_share / $share_sum}]
 set trace_x [snap_site [expr {$core_x0 + $west_column}]]
 set state_x [snap_site [expr {$trace_x + $sram_width + $channel}]]
 set east_x [expr {$state_x + $sram_width}]
@@ -165,6 +171,19 @@ foreach {name row column orientation} $sram_slots {
 }
 cut_rows -halo_width_x $side_halo -halo_width_y $pin_halo
 
+# Thin out the cells at the middle channel's entrances, where configured
+# The vertical channel beside SRAM rows 2 and 3, and the middle band below
+# and above it, carry every wire between the middle band and the lane bands.
+# A density cap there leaves tracks for those wires.
+if {[info exists entrance_density]} {
+    set channel_x0 [expr {$trace_x + $sram_width}]
+    foreach {y0 y1} [list $row_y(2) [expr {$row_y(2) + $sram_height + $entrance_depth}] \
+            [expr {$row_y(3) - $entrance_depth}] [expr {$row_y(3) + $sram_height}]] {
+        create_blockage -region [list $channel_x0 $y0 $state_x $y1] -max_density $entrance_density
+    }
+    puts "floorplan: channel entrances held to $entrance_density% density"
+}
+
 # Swap the flops for their scan twins
 swap_scan_flops
 
@@ -191,7 +210,12 @@ foreach {stage x0 x1} [list 1 $core_x0 [expr {$trace_x - $side_halo}] 2 [expr {$
     puts "floorplan: $count flops of raw-trace stage $stage fenced"
 }
 
-source flow/pins.tcl
+# Place the pins, or keep those of the layout that the configuration names
+if {[info exists pins_from]} {
+    source flow/pins_kept.tcl
+} else {
+    source flow/pins.tcl
+}
 source flow/pdn.tcl
 
 # Save the stage

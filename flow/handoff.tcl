@@ -13,6 +13,14 @@ if {[info exists ::env(HANDOFF_FROM)]} {
     set from $::env(HANDOFF_FROM)
 }
 
+# Take release 1.0's constraints unless HANDOFF_CONSTRAINTS names another pair
+# The value is the path up to the mode, as constraints/hdm-140 for the files
+# constraints/hdm-140_func.sdc and constraints/hdm-140_shift.sdc.
+set sdc_prefix constraints/hdm
+if {[info exists ::env(HANDOFF_CONSTRAINTS)]} {
+    set sdc_prefix $::env(HANDOFF_CONSTRAINTS)
+}
+
 # Extract the routed layout as sign-off does
 # This step runs in the open tools, which sign-off uses for its extraction,
 # and reads the DEF with the kit's LEF and rules, so that the nominal SPEF
@@ -115,7 +123,7 @@ read_spef $spef
 # for the port figures below. HANDOFF_SDC names a copy made beforehand.
 set drivers {}
 set views_sdc $out/${library}_views.sdc
-set source [open constraints/hdm_$mode.sdc]
+set source [open ${sdc_prefix}_$mode.sdc]
 set target [open $views_sdc w]
 while {[gets $source line] >= 0} {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -316,7 +324,7 @@ if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $out/hdm.lef
     puts "handoff: wrote $out/hdm.lef"
     foreach mode {func shift} {
-        read_sdc -mode $mode constraints/hdm_$mode.sdc
+        read_sdc -mode $mode ${sdc_prefix}_$mode.sdc
         write_sdc -mode $mode $out/hdm_$mode.sdc
         puts "handoff: wrote $out/hdm_$mode.sdc"
     }

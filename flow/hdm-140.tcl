@@ -23,3 +23,29 @@ set outline_sites 5039
 # registers gives it about 1 ns, while the tightest SRAM input, the stall
 # copies' path to A_MEN, keeps over 1.5 ns.
 set sram_advance 1.2
+
+# Release 1.0's pins
+# The pins stay where release 1.0's routed layout has them, so that the chip
+# floorplan and its routing take either block.
+set pins_from build/flow/route.def
+
+# Middle channel entrances
+# The grade's lanes fill the vertical channel beside SRAM rows 2 and 3 and
+# the middle band next to it, where every wire between the middle band and
+# the lane bands passes. Without a cap the global routes overflowed there by
+# one to six tracks. Held to 35% over 40 um of the middle band and the
+# channel, they route with room.
+set entrance_density 35
+set entrance_depth 40.0
+
+# Repair on the global routes with margin
+# Extraction read 0.41 to 0.43 ns less setup slack than the global routes in
+# three layouts of the grade, so the repair there aims that much higher.
+set route_setup_margin 0.45
+
+# Taller middle band
+# The arctangent in the middle band has one CORDIC iteration per stage here,
+# 486 more registers than in release 1.1, and the middle band's horizontal
+# routes overflowed under SRAM row 3. The middle band takes 220 of the free
+# height's 680 shares, the lane bands 230 each.
+set band_shares {230 220}

@@ -10,7 +10,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 hold_scan_nets 1
 
 # Place globally
-global_placement -timing_driven -density 0.6
+global_placement {*}$placement_options
 write_def $flow_dir/global_place.def
 
 # Stitch the chains and buffer the shift enable

@@ -95,7 +95,7 @@ report_corners "route: global"
 # Repair timing on the global routes, then route again
 # Slew and load are not repaired again here, since the SRAM diodes count as
 # loads to the repair and a buffer could part a diode from its pin.
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 file delete -force $flow_dir/congestion.rpt
