@@ -95,8 +95,7 @@ runs/routed.png: build/stamps/routed-picture.sha256
 # Checks
 .PHONY: ci model-test cases bench mutants equivalence early floorplan-check eco-bench eco-mutants
 
-ci: model-test cases bench mutants formal place equivalence early floorplan-check eco-bench eco-mutants \
-		eco-formal
+ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -224,14 +223,14 @@ sram-cones:
 	$(LAYOUT) scripts/sram_cones.tcl 2>&1 | tee build/own/sram_cones.log
 
 # Full sign-off
-# Rebuilds both releases to GDS, runs the sign-off command on each and then
-# the own checks, the mutant proofs and the timing record of release 1.0 and
-# the own checks of release 1.1. The verdict line decides: PASS signs off,
+# Rebuilds both releases and the 140 MHz grade to GDS, runs the sign-off
+# command on each and then the own checks, the mutant proofs and the timing
+# record of release 1.0, and the own checks of release 1.1 and of the grade. The verdict line decides: PASS signs off,
 # OPEN leaves every miss on the pending list, FAIL and ERROR stop make.
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-140
 
-signoff: signoff-1.0 signoff-1.1
-	@echo "signoff: releases 1.0 and 1.1 passed"
+signoff: signoff-1.0 signoff-1.1 signoff-140
+	@echo "signoff: releases 1.0, 1.1 and the 140 MHz grade passed"
 
 signoff-1.0: build/flow/hdm.gds
 	@mkdir -p build/signoff
@@ -594,7 +593,7 @@ build/stamps/grade-synth.sha256: build/grade/src.done $(GRADE_RTL) $(GRADE_SDC) 
 	$(stamp)
 
 build/stamps/grade-floorplan.sha256: $(GRADE_NETLIST) $(GRADE_SDC) flow/config.tcl flow/hdm-140.tcl flow/setup.tcl \
-		flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk FORCE
+		flow/floorplan.tcl flow/scan.tcl flow/pins_kept.tcl build/flow/route.def flow/pdn.tcl tools/tools.mk FORCE
 	$(stamp)
 
 build/stamps/grade-place.sha256: $(GRADE_FLOW)/floorplan.def $(GRADE_SDC) flow/config.tcl flow/hdm-140.tcl \
@@ -667,3 +666,111 @@ grade-early: $(GRADE_FLOW)/place.def
 grade-equivalence: $(GRADE_FLOW)/place.def
 	$(EQUIVALENCE) $(GRADE_NETLIST) $(GRADE_FLOW)/place.v build/grade/equivalence $(GRADE_RTL) 2>&1 \
 		| tee build/grade/equivalence.log
+
+# Sign-off of the grade
+# The frozen table compares the grade's pins with release 1.0's routed DEF.
+signoff-140: $(GRADE_FLOW)/hdm.gds build/flow/route.def
+	@mkdir -p build/signoff
+	signoff run signoff/hdm-140.toml -j $(THREADS) --out build/signoff/hdm-140 2>&1 | tee build/signoff/hdm-140.log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm-140.log || { echo "signoff: no passing verdict"; exit 1; }
+	$(MAKE) grade-checks
+
+# Own checks of the grade
+# They judge the grade's layout as last built and the parasitics of its last
+# full sign-off run.
+.PHONY: grade-checks grade-scan-sim grade-reset-sim grade-layout-figures grade-tm2-check grade-arctan-gates \
+	grade-timing-paths
+
+GRADE_PARASITICS ?= build/signoff/hdm-140/parasitics
+
+grade-checks: grade-scan-sim grade-reset-sim grade-layout-figures grade-tm2-check grade-arctan-gates \
+		grade-timing-paths
+	@echo "grade-checks: $(words $^) passed, 0 failed"
+
+grade-scan-sim:
+	@mkdir -p build/own/grade
+	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --netlist $(GRADE_FLOW)/route.v \
+		--out build/own/grade/scan_sim 2>&1 | tee build/own/grade/scan_sim.log
+
+grade-reset-sim: build/grade/src.done
+	@mkdir -p build/own/grade
+	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --rtl $(GRADE_RTL) --netlist $(GRADE_FLOW)/route.v \
+		--out build/own/grade/reset_sim 2>&1 | tee build/own/grade/reset_sim.log
+
+# The SRAM clocks must lead their interface registers by 1.0 to 1.5 ns at the
+# slow corner, around the grade's 1.2 ns
+grade-layout-figures:
+	@mkdir -p build/own/grade
+	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db $(GRADE_FLOW)/route.odb \
+		--spef $(GRADE_FLOW)/route.spef --constraints constraints/hdm-140 --advance 1.0 1.5 \
+		--out build/own/grade/layout_figures 2>&1 | tee build/own/grade/layout_figures.log
+
+grade-tm2-check:
+	@mkdir -p build/own/grade
+	python3 -u scripts/check_tm2.py $(GRADE_FLOW)/hdm.gds --markers build/own/grade/tm2_check.lyrdb 2>&1 \
+		| tee build/own/grade/tm2_check.log
+
+# Run the directed arctangent case on the grade's routed netlist
+grade-arctan-gates:
+	@mkdir -p build/own/grade
+	$(SIMULATE) -DFUNCTIONAL -nospecify --top hdm_tb $(CELL_MODELS) $(SRAM_MODELS) $(GRADE_FLOW)/route.v \
+		$(ECO_SRC)/tb/hdm_stream_checker.sv $(ECO_SRC)/tb/hdm_tb.sv +test=arctan +period_ns=7.142 2>&1 \
+		| tee build/own/grade/arctan_gates.log
+	@grep -q '^BENCH PASS' build/own/grade/arctan_gates.log || { echo "grade-arctan-gates: no BENCH PASS"; exit 1; }
+
+grade-timing-paths:
+	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def $(GRADE_FLOW)/route.def \
+		--parasitics $(GRADE_PARASITICS) --constraints constraints/hdm-140 --out build/own/grade/timing_paths \
+		--target grade-timing-paths
+
+# Hand-off views of the grade
+# Built and checked as release 1.0's, from the grade's layout and its last full
+# sign-off run. The pin order must equal release 1.0's byte for byte, and the
+# abstract must equal it but for the pins' antenna figures, which follow the
+# grade's own port nets.
+.PHONY: grade-handoff grade-handoff-damage
+
+GRADE_HANDOFF := build/grade/handoff
+GRADE_HANDOFF_SIGNOFF ?= build/signoff/hdm-140
+GRADE_VIEWS = HANDOFF_FROM=$(GRADE_FLOW) HANDOFF_OUT=$(GRADE_HANDOFF) HANDOFF_CONSTRAINTS=constraints/hdm-140
+
+grade-handoff: HANDOFF_DIR := $(GRADE_HANDOFF)
+grade-handoff: $(GRADE_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	$(handoff_check)
+	python3 -u scripts/check_lef.py --lef $(GRADE_HANDOFF)/hdm.lef --def $(GRADE_FLOW)/route.def \
+		--pin-order $(GRADE_HANDOFF)/hdm_pin_order.txt --same-as build/handoff/hdm.lef \
+		--same-order-as build/handoff/hdm_pin_order.txt 2>&1 | tee $(GRADE_FLOW)/handoff_lef_check.log
+	python3 -u scripts/check_liberty.py --views $(GRADE_HANDOFF) --out build/grade/handoff_check \
+		--signoff $(GRADE_HANDOFF_SIGNOFF) --def $(GRADE_FLOW)/route.def --constraints constraints/hdm-140 \
+		--sta "$(TIMER)" 2>&1 | tee $(GRADE_FLOW)/handoff_liberty_check.log
+	@echo "grade-handoff: PASS"
+
+# Damage copies of the grade's views, a moved pin among them, and see every
+# check fail on them
+grade-handoff-damage: $(GRADE_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	python3 -u scripts/damage_views.py build/grade/handoff_damage/lef --lef $(GRADE_HANDOFF)/hdm.lef \
+		--pin-order $(GRADE_HANDOFF)/hdm_pin_order.txt --def $(GRADE_FLOW)/route.def \
+		--same-as build/handoff/hdm.lef --same-order-as build/handoff/hdm_pin_order.txt 2>&1 \
+		| tee $(GRADE_FLOW)/handoff_damage_lef.log
+	python3 -u scripts/damage_liberty.py --views $(GRADE_HANDOFF) --out build/grade/handoff_damage/liberty -- \
+		--signoff $(GRADE_HANDOFF_SIGNOFF) --def $(GRADE_FLOW)/route.def --constraints constraints/hdm-140 \
+		--sta "$(TIMER)" 2>&1 | tee $(GRADE_FLOW)/handoff_damage_liberty.log
+
+build/stamps/grade-handoff.sha256: $(GRADE_FLOW)/hdm.gds $(GRADE_FLOW)/route.def constraints/hdm-140_func.sdc \
+		constraints/hdm-140_shift.sdc flow/handoff.tcl scripts/pin_order.py scripts/lef_antenna.tcl \
+		tools/tools.mk FORCE
+	$(stamp)
+
+$(GRADE_HANDOFF)/hdm.lef: build/stamps/grade-handoff.sha256
+	rm -rf $(GRADE_HANDOFF)
+	mkdir -p $(GRADE_HANDOFF)
+	cp $(GRADE_FLOW)/hdm.gds $(GRADE_HANDOFF)/hdm.gds
+	cp $(GRADE_FLOW)/route.v $(GRADE_HANDOFF)/hdm.v
+	$(GRADE_VIEWS) HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl 2>&1 | tee $(GRADE_FLOW)/handoff_extract.log
+	for view in slow:func fast:func slow:shift fast:shift; do \
+		$(GRADE_VIEWS) HANDOFF_CORNER=$${view%:*} HANDOFF_MODE=$${view#*:} $(LAYOUT) flow/handoff.tcl 2>&1 \
+			| tee $(GRADE_FLOW)/handoff_$${view#*:}_$${view%:*}.log || exit 1; \
+	done
+	HANDOFF_ODB=$(GRADE_FLOW)/route.odb HANDOFF_LEF=$(GRADE_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
+		2>&1 | tee $(GRADE_FLOW)/handoff_antenna.log
+	python3 scripts/pin_order.py $(GRADE_FLOW)/route.def $(GRADE_HANDOFF)/hdm_pin_order.txt

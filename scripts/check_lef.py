@@ -2,6 +2,8 @@
 # Abstract and pin order check of the hand-off
 
 import argparse
+import difflib
+import itertools
 import os
 import re
 import sys
@@ -250,7 +252,7 @@ ROUTE = re.compile(
     r"((?: \( (?:-?\d+|\*) (?:-?\d+|\*)(?: -?\d+)? \)| RECT \( -?\d+ -?\d+ -?\d+ -?\d+ \)| [A-Za-z]\w*)*)\s*(;)?")
 COMPONENT = re.compile(
     r"\s*- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ (?:PLACED|FIXED|COVER) \( -?\d+ -?\d+ \) F?[NSEW]| \+ UNPLACED) ;")
-BLOCKAGE = re.compile(rf"\s*- (?:PLACEMENT|LAYER (\S+))(?: \+ \w+)* RECT {POINT} {POINT} ;")
+BLOCKAGE = re.compile(rf"\s*- (?:PLACEMENT|LAYER (\S+))(?: \+ \w+(?: {NUMBER})?)* RECT {POINT} {POINT} ;")
 TOP_LINES = {
     "ROW": re.compile(r"ROW \S+ \S+ -?\d+ -?\d+ F?[NSEW] DO \d+ BY \d+ STEP \d+ \d+ ;"),
     "TRACKS": re.compile(r"TRACKS [XY] -?\d+ DO \d+ STEP \d+ (?:MASK \d+ (?:SAMEMASK )?)?LAYER \S+(?: \S+)* ;"),
@@ -516,6 +518,81 @@ def bare_area(outline, boxes):
     return bare, first
 
 
+# Split an abstract into its antenna lines, pin by pin, and all other lines
+# The other lines keep their line number and the part of the macro they lie in.
+def split_antenna(path):
+    plain = []
+    antenna = {}
+    pin = None
+    part = "header"
+    for number, line in enumerate(path.read_text().split("\n"), 1):
+        words = line.split()
+        if pin is None and len(words) == 2 and words[0] == "PIN":
+            pin = words[1]
+            part = f"pin {pin}"
+            antenna[pin] = []
+        elif pin is None and words == ["OBS"]:
+            part = "obstructions"
+        elif pin is not None and words and words[0].startswith("ANTENNA"):
+            antenna[pin].append(line)
+            continue
+        plain.append((number, line, part))
+        if pin is not None and words == ["END", pin]:
+            pin = None
+            part = "macro"
+    return plain, antenna
+
+
+# Compare an abstract with another release's, antenna lines of the pins apart
+def compare_abstract(path, reference):
+    plain, antenna = split_antenna(path)
+    old_plain, old_antenna = split_antenna(reference)
+    misses = []
+    for name in sorted(set(antenna) - set(old_antenna)):
+        misses.append(f"pin {name} is not in {reference}")
+    for name in sorted(set(old_antenna) - set(antenna)):
+        misses.append(f"pin {name} of {reference} is missing")
+    lines = [line for _, line, _ in plain]
+    old_lines = [line for _, line, _ in old_plain]
+    if lines != old_lines:
+        matcher = difflib.SequenceMatcher(None, old_lines, lines, autojunk=False)
+        for kind, old_start, old_end, start, end in matcher.get_opcodes():
+            if kind == "equal":
+                continue
+            for old, new in itertools.zip_longest(old_plain[old_start:old_end], plain[start:end]):
+                if new is None:
+                    misses.append(f"{old[2]}: line {old[0]} of {reference} missing: {old[1]!r}")
+                elif old is None:
+                    misses.append(f"{new[2]}: line {new[0]} not in {reference}: {new[1]!r}")
+                else:
+                    misses.append(f"{new[2]}: line {new[0]} {new[1]!r}, "
+                                  f"line {old[0]} of {reference} {old[1]!r}")
+    differ = 0
+    pins = 0
+    for name in sorted(set(antenna) & set(old_antenna)):
+        count = sum(1 for new, old in itertools.zip_longest(antenna[name], old_antenna[name]) if new != old)
+        differ += count
+        pins += count > 0
+    changed = len(misses) - len(set(antenna) ^ set(old_antenna))
+    other = f"the other {len(lines)} lines equal" if not misses else f"{changed} other lines differ from"
+    return misses, f"{differ} antenna lines differ in {pins} pins, {other} {reference}'s"
+
+
+# Compare a pin order with another release's, byte for byte
+def compare_order(path, reference):
+    text, old_text = path.read_bytes(), reference.read_bytes()
+    lines, old_lines = text.decode().splitlines(), old_text.decode().splitlines()
+    if text == old_text:
+        return [], f"equals {reference} byte for byte, {len(lines)} lines"
+    misses = []
+    for number, (new, old) in enumerate(itertools.zip_longest(lines, old_lines), 1):
+        if new != old:
+            misses.append(f"line {number} {new!r}, {reference} {old!r}")
+    if not misses:
+        misses.append(f"the lines equal {reference}'s, the line ends differ")
+    return misses, f"differs from {reference}"
+
+
 class Checks:
     def __init__(self):
         self.failed = []
@@ -543,14 +620,19 @@ def main():
                         help="cell views of the placed masters (default: the kit's cells and SRAMs)")
     parser.add_argument("--supply-layer", default="TopMetal1")
     parser.add_argument("--tolerance", type=float, default=0.005, help="pin order position tolerance, um")
+    parser.add_argument("--same-as", type=Path,
+                        help="abstract of another release that this one must equal but for the pins' antenna lines")
+    parser.add_argument("--same-order-as", type=Path,
+                        help="pin order of another release that this one must equal byte for byte")
     arguments = parser.parse_args()
     started = time.monotonic()
     checks = Checks()
 
     # Read every input, any of which failing fails the whole check
     try:
-        for path in (arguments.lef, arguments.def_file, arguments.pin_order, arguments.tech_lef):
-            if not path.is_file():
+        for path in (arguments.lef, arguments.def_file, arguments.pin_order, arguments.tech_lef,
+                     arguments.same_as, arguments.same_order_as):
+            if path is not None and not path.is_file():
                 raise ParseError(f"{path} is missing")
         design = read_def(arguments.def_file)
         units = design["units"]
@@ -797,6 +879,16 @@ def main():
                               f"follows {before['pin']} at {before['position']:.3f}")
     counts = ", ".join(f"{edge} {sum(1 for row in order if row['edge'] == edge)}" for edge in EDGES)
     checks.report("pin order", misses, f"{len(order)} lines, {counts}")
+
+    # Compare the abstract and the pin order with another release's
+    # A new layout changes the antenna figures of the pins only, so any other
+    # line that differs is a moved, resized or added shape or a changed figure.
+    if arguments.same_as:
+        misses, summary = compare_abstract(arguments.lef, arguments.same_as)
+        checks.report("same abstract", misses, summary)
+    if arguments.same_order_as:
+        misses, summary = compare_order(arguments.pin_order, arguments.same_order_as)
+        checks.report("same pin order", misses, summary)
 
     say(f"{len(checks.failed) and 'failed: ' + ', '.join(checks.failed) or 'all checks pass'}, "
         f"{time.monotonic() - started:.1f} s")

@@ -155,7 +155,7 @@ def signoff_figures(folder, mode, corner):
     return figures, worst, references
 
 
-def check_signoff_inputs(folder, layout, verdict):
+def check_signoff_inputs(folder, layout, constraints, verdict):
     """Sign-off must have timed this layout with these constraints."""
     report = Path(folder) / "report.json"
     try:
@@ -163,7 +163,7 @@ def check_signoff_inputs(folder, layout, verdict):
     except (OSError, ValueError, KeyError) as error:
         verdict.fault("sign-off", f"cannot read the inputs of {report}: {error}")
         return
-    for name in (layout, "constraints/hdm_func.sdc", "constraints/hdm_shift.sdc"):
+    for name in (layout, f"{constraints}_func.sdc", f"{constraints}_shift.sdc"):
         digest = hashlib.sha256(Path(name).read_bytes()).hexdigest()
         if inputs.get(name) != digest:
             verdict.fault("sign-off", f"{folder} was run on another {name}")
@@ -221,12 +221,12 @@ def output_delay(view):
     return sum(values) / len(values) if values else None
 
 
-def run_top(name, mode, corner, views, out, command, cells):
+def run_top(name, sdc, corner, views, out, command, cells):
     """Time the view at the small top and return its port figures."""
     figures = out / f"top_{name}.tsv"
     figures.unlink(missing_ok=True)
     environment = dict(os.environ, LIBERTY_VIEW=str(views / f"{name}.lib"), LIBERTY_LATENCY=str(views / f"{name}.latency"),
-                       LIBERTY_SDC=f"constraints/hdm_{mode}.sdc", LIBERTY_OUT=str(figures), LIBERTY_CORNER=corner)
+                       LIBERTY_SDC=sdc, LIBERTY_OUT=str(figures), LIBERTY_CORNER=corner)
     if corner in cells:
         environment["LIBERTY_CELLS"] = cells[corner]
     log = out / f"top_{name}.log"
@@ -280,6 +280,8 @@ def main():
                         help="allowed pessimism of the top against sign-off at the outputs, ns")
     parser.add_argument("--model-tolerance", type=float, default=0.020,
                         help="allowed optimism of the top against the block's own input figures, ns")
+    parser.add_argument("--constraints", default="constraints/hdm",
+                        help="path of the constraints up to _func.sdc and _shift.sdc (default: release 1.0's)")
     parser.add_argument("--sta", default=f"sta -no_splash -threads {os.environ.get('THREADS', '4')} -exit",
                         help="timer command")
     parser.add_argument("--cells", action="append", default=[], metavar="CORNER=FILE",
@@ -292,7 +294,7 @@ def main():
     started = time.monotonic()
 
     print(f"check liberty: views in {arguments.views}, sign-off in {arguments.signoff}", flush=True)
-    check_signoff_inputs(arguments.signoff, arguments.layout, verdict)
+    check_signoff_inputs(arguments.signoff, arguments.layout, arguments.constraints, verdict)
     ports = top_ports("scripts/handoff_top.v")
     rows = []
     delays = {}
@@ -308,7 +310,8 @@ def main():
             continue
         print(f"check liberty: {name}: {len(view['pins'])} pins, {len(flat)} port figures of the block, "
               f"{len(signoff)} of sign-off", flush=True)
-        check_view(name, mode, corner, view, latency, ports, f"constraints/hdm_{mode}.sdc", verdict)
+        sdc = f"{arguments.constraints}_{mode}.sdc"
+        check_view(name, mode, corner, view, latency, ports, sdc, verdict)
 
         # Compare the reference registers with sign-off's, arrival and driver included
         for clock, (pin, arrival) in sorted(references.items()):
@@ -318,7 +321,7 @@ def main():
                       f"({pin}), {own:.3f} ns here, {(own - arrival) * 1000:+.0f} ps", flush=True)
         delays[(mode, corner)] = output_delay(view)
         try:
-            top = run_top(name, mode, corner, arguments.views, out, arguments.sta, cells)
+            top = run_top(name, sdc, corner, arguments.views, out, arguments.sta, cells)
         except (OSError, RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
             verdict.fault(name, str(error))
             continue

@@ -149,8 +149,9 @@ def stale_signoff(folder, options):
     copy = folder / "signoff"
     copy.mkdir()
     (copy / "timing").symlink_to(signoff / "timing")
+    layout = options[options.index("--def") + 1] if "--def" in options else "build/flow/route.def"
     report = json.loads((signoff / "report.json").read_text())
-    report["inputs"]["build/flow/route.def"] = "0" * 64
+    report["inputs"][layout] = "0" * 64
     (copy / "report.json").write_text(json.dumps(report))
     kept = options[:at] + options[at + 2:] if at is not None else list(options)
     return kept + ["--signoff", str(copy)]

@@ -11,10 +11,14 @@ from pathlib import Path
 DAMAGES = []
 
 
-def damage(*checks):
-    """Register a damage and the checks of check_lef.py that must fail on it."""
+def damage(*checks, compared=False):
+    """Register a damage and the checks of check_lef.py that must fail on it.
+
+    A damage without checks must pass every check. A compared damage runs only
+    where the views are compared with another release's.
+    """
     def register(function):
-        DAMAGES.append((function.__name__, function, checks))
+        DAMAGES.append((function.__name__, function, checks, compared))
         return function
     return register
 
@@ -33,6 +37,12 @@ class Views:
         if len(found) <= skip:
             raise SystemExit(f"damage views: no {direction} pin on {layer} to damage")
         return found[skip]
+
+    def pin_named(self, name):
+        block = re.search(rf"^  PIN {re.escape(name)}\n(.*?)^  END {re.escape(name)}\n", self.lef, re.M | re.S)
+        if not block:
+            raise SystemExit(f"damage views: no pin {name} to damage")
+        return block
 
     def replace_in_pin(self, block, old, new):
         text = block.group(0)
@@ -149,6 +159,52 @@ def unknown_line(views):
     return f"added a MUSTJOIN line to {block.group(1)}"
 
 
+# Damages against another release
+# A pin moved along its edge, in the abstract and in the pin order alike,
+# passes the pin order check and must fail the comparison.
+def um(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+@damage("signal pins", "same abstract", "same pin order", compared=True)
+def pin_moved_tracks(views):
+    # Metal3 tracks run 0.42 um apart along the west and east edges
+    shift = 3 * 0.42
+    rows = [line.split() for line in order_lines(views)]
+    for edge, _, position, layer, name in rows:
+        if edge not in ("west", "east") or layer != "Metal3":
+            continue
+        moved = float(position) + shift
+        if all(abs(float(other[2]) - moved) >= 0.84 for other in rows if other[0] == edge and other[4] != name):
+            break
+    else:
+        raise SystemExit("damage views: no Metal3 pin with room to move")
+    block = views.pin_named(name)
+    text = block.group(0)
+    for rect in re.findall(r"RECT\s+[^;]*;", text):
+        x0, y0, x1, y1 = (float(value) for value in rect.split()[1:5])
+        text = text.replace(rect, f"RECT  {um(x0)} {um(y0 + shift)} {um(x1)} {um(y1 + shift)} ;", 1)
+    views.lef = views.lef[:block.start()] + text + views.lef[block.end():]
+
+    # Write the edge again in order, as the pin order script does
+    side = sorted((float(row[2]) + (shift if row[4] == name else 0), row[4], row[3])
+                  for row in rows if row[0] == edge)
+    lines = [f"{edge:<6} {order:>5}  {position:>10.3f}  {layer:<9} {pin}"
+             for order, (position, pin, layer) in enumerate(side, 1)]
+    old = [line for line in order_lines(views) if line.startswith(edge + " ")]
+    views.order = views.order.replace("\n".join(old) + "\n", "\n".join(lines) + "\n")
+    return f"moved {name} {shift:.2f} um along the {edge} edge, three Metal3 tracks"
+
+
+@damage(compared=True)
+def antenna_changed(views):
+    block = views.pin("INPUT", skip=11)
+    line = re.search(r"    ANTENNAGATEAREA [^\n]*\n", block.group(0)).group(0)
+    value = float(line.split()[1])
+    views.replace_in_pin(block, line, line.replace(line.split()[1], f"{value * 1.5:.6f}", 1))
+    return f"raised the gate area of {block.group(1)} from {value:g} to {value * 1.5:g} um2"
+
+
 # Damages of the pin order
 def order_lines(views):
     return [line for line in views.order.splitlines() if re.match(r"(west|north|east|south) ", line)]
@@ -187,10 +243,17 @@ def order_line_removed(views):
 def run_check(arguments, folder):
     command = [sys.executable, str(arguments.checker), "--lef", str(folder / "hdm.lef"),
                "--pin-order", str(folder / "hdm_pin_order.txt"), "--def", str(arguments.def_file)]
+    if arguments.same_as:
+        command += ["--same-as", str(arguments.same_as), "--same-order-as", str(arguments.same_order_as)]
     result = subprocess.run(command, capture_output=True, text=True)
     (folder / "check.log").write_text(result.stdout + result.stderr)
     failed = sorted(set(re.findall(r"^check_lef: ([a-z ]+): FAIL", result.stdout, re.M)))
     return result.returncode, failed, result.stdout.rstrip().splitlines()[-1:] or [""]
+
+
+def comparison(folder):
+    found = re.search(r"^check_lef: same abstract: \w+ \((.*)\)$", (folder / "check.log").read_text(), re.M)
+    return found.group(1) if found else "no comparison line"
 
 
 def main():
@@ -199,9 +262,13 @@ def main():
     parser.add_argument("--lef", type=Path, default=Path("build/handoff/hdm.lef"))
     parser.add_argument("--pin-order", type=Path, default=Path("build/handoff/hdm_pin_order.txt"))
     parser.add_argument("--def", dest="def_file", type=Path, default=Path("build/flow/route.def"))
+    parser.add_argument("--same-as", type=Path, help="abstract of another release to compare with")
+    parser.add_argument("--same-order-as", type=Path, help="pin order of another release to compare with")
     parser.add_argument("--checker", type=Path, default=Path(__file__).with_name("check_lef.py"))
     parser.add_argument("--only", nargs="*", help="names of the damages to run")
     arguments = parser.parse_args()
+    if bool(arguments.same_as) != bool(arguments.same_order_as):
+        parser.error("--same-as and --same-order-as go together")
 
     lef = arguments.lef.read_text()
     order = arguments.pin_order.read_text()
@@ -215,13 +282,18 @@ def main():
     (intact / "hdm_pin_order.txt").write_text(order)
     code, failed, last = run_check(arguments, intact)
     print(f"damage views: intact copies: exit {code}, {last[0]} ({time.monotonic() - started:.1f} s)", flush=True)
+    if arguments.same_as:
+        print(f"damage views:     {comparison(intact)}")
     if code != 0:
         print(f"damage views: the undamaged views fail ({', '.join(failed)}), see {intact / 'check.log'}")
         sys.exit(1)
 
     # Damage one thing in each copy and expect its checks to fail
-    for name, function, expected in DAMAGES:
-        if arguments.only and name not in arguments.only:
+    skipped = [name for name, _, _, compared in DAMAGES if compared and not arguments.same_as]
+    if skipped:
+        print(f"damage views: {', '.join(skipped)} not run, since they need --same-as and --same-order-as")
+    for name, function, expected, compared in DAMAGES:
+        if (arguments.only and name not in arguments.only) or name in skipped:
             continue
         started = time.monotonic()
         views = Views(lef, order)
@@ -232,18 +304,24 @@ def main():
         (folder / "hdm_pin_order.txt").write_text(views.order)
         code, failed, _ = run_check(arguments, folder)
         missed = [check for check in expected if check not in failed]
-        verdict = "caught" if code == 1 and not missed else "NOT CAUGHT"
-        if verdict != "caught":
+        if not expected:
+            verdict = "passes" if code == 0 and not failed else "NOT PASSED"
+        else:
+            verdict = "caught" if code == 1 and not missed else "NOT CAUGHT"
+        if verdict not in ("caught", "passes"):
             faults += 1
         print(f"damage views: {name}: {what}; exit {code}, failing: {', '.join(failed) or 'none'}; "
               f"{verdict} ({time.monotonic() - started:.1f} s)", flush=True)
         if missed:
             print(f"damage views:     expected to fail: {', '.join(missed)}")
+        if compared:
+            print(f"damage views:     {comparison(folder)}")
 
     if faults:
-        print(f"damage views: FAIL, {faults} damaged copies not caught")
+        print(f"damage views: FAIL, {faults} damaged copies not caught or not passed")
         sys.exit(1)
-    print("damage views: PASS, every damaged copy caught")
+    passed = ", the antenna change passed" if arguments.same_as else ""
+    print(f"damage views: PASS, every damaged copy caught{passed}")
 
 
 if __name__ == "__main__":

@@ -3,6 +3,10 @@
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set out $::env(ECO_OUT)
+set sdc_prefix constraints/hdm
+if {[info exists ::env(ECO_CONSTRAINTS)]} {
+    set sdc_prefix $::env(ECO_CONSTRAINTS)
+}
 
 # Read the layout, the views of the corner and the constraints
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -24,7 +28,7 @@ read_def build/eco/flow/route.def
 # Load the wires before and after the constraints, as the timing record does
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/hdm_$mode.sdc
+read_sdc ${sdc_prefix}_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 

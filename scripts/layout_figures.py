@@ -17,11 +17,12 @@ ADVANCE_NS = (0.7, 1.2)
 
 
 # Run one corner in a session of its own and read back its figures
-def measure(corner, database, spef, layout, out):
+def measure(corner, database, spef, sdc, layout, out):
     figures_path = out / f"{corner}.txt"
     log_path = out / f"{corner}.log"
     figures_path.unlink(missing_ok=True)
-    environment = dict(os.environ, FIGURES_CORNER=corner, FIGURES_DB=str(database), FIGURES_OUT=str(figures_path))
+    environment = dict(os.environ, FIGURES_CORNER=corner, FIGURES_DB=str(database), FIGURES_SDC=sdc,
+                       FIGURES_OUT=str(figures_path))
     environment.pop("FIGURES_SPEF", None)
     if spef:
         environment["FIGURES_SPEF"] = str(spef)
@@ -52,10 +53,15 @@ def main():
     parser.add_argument("--db", type=Path, default=Path("build/flow/route.odb"))
     parser.add_argument("--spef", type=Path, default=Path("build/flow/route.spef"))
     parser.add_argument("--estimate", action="store_true", help="estimate wires from the placement instead of a SPEF")
+    parser.add_argument("--constraints", default="constraints/hdm",
+                        help="path of the constraints up to _func.sdc (default: release 1.0's)")
+    parser.add_argument("--advance", type=float, nargs=2, default=ADVANCE_NS, metavar=("LOW", "HIGH"),
+                        help="limits of the SRAM clock advance at the slow corner, ns (default: 0.7 1.2)")
     parser.add_argument("--out", type=Path, default=Path("build/own/layout_figures"))
     parser.add_argument("--layout", default=os.environ.get("LAYOUT", ""),
                         help="layout tool command line (default: $LAYOUT)")
     arguments = parser.parse_args()
+    advance_limits = tuple(arguments.advance)
 
     problems = []
     shutil.rmtree(arguments.out, ignore_errors=True)
@@ -78,7 +84,8 @@ def main():
             shutil.copyfile(arguments.spef, spef)
         print(f"layout figures: {arguments.db}, {'estimated wires' if arguments.estimate else arguments.spef}")
         for corner in CORNERS:
-            status, figures = measure(corner, database, spef, arguments.layout, arguments.out)
+            status, figures = measure(corner, database, spef, f"{arguments.constraints}_func.sdc", arguments.layout,
+                                      arguments.out)
             if status != 0:
                 problems.append(f"the {corner} session ended with exit {status}")
             if figures.get("complete") != "1":
@@ -146,7 +153,7 @@ def main():
                                              (1, float("inf")))
         interface, _ = judge(f"{name} interface latency", f"sram:{name}:interface_latency_ns")
         clock, _ = judge(f"{name} clock latency", f"sram:{name}:clock_latency_ns")
-        advance, verdict = judge(f"{name} clock advance", f"sram:{name}:advance_ns", ADVANCE_NS, ("slow",))
+        advance, verdict = judge(f"{name} clock advance", f"sram:{name}:advance_ns", advance_limits, ("slow",))
         sram_rows.append((name, show(registers[0], 0), *(show(value, 3) for value in interface + clock + advance),
                           "FAIL" if "FAIL" in (verdict, verdict_registers) else "pass"))
 
@@ -154,7 +161,7 @@ def main():
     source = f"{arguments.db} with {'estimated wires' if arguments.estimate else arguments.spef}"
     lines = [f"Layout figures of {source}", ""]
     lines += table(("Figure", *CORNERS, "Limit", "Result"), rows)
-    lines += ["", f"SRAM clock advance (ns), limit {limit_text(ADVANCE_NS)} at the slow corner", ""]
+    lines += ["", f"SRAM clock advance (ns), limit {limit_text(advance_limits)} at the slow corner", ""]
     lines += table(("SRAM", "Registers", "Interface slow", "fast", "SRAM clock slow", "fast", "Advance slow", "fast",
                     "Result"), sram_rows)
     lines.append("")

@@ -2,6 +2,10 @@
 
 set corner $::env(FIGURES_CORNER)
 set database $::env(FIGURES_DB)
+set sdc constraints/hdm_func.sdc
+if {[info exists ::env(FIGURES_SDC)]} {
+    set sdc $::env(FIGURES_SDC)
+}
 
 # Write one figure as it is found
 set figures [open $::env(FIGURES_OUT) w]
@@ -28,7 +32,7 @@ foreach file $liberty($corner) {
     read_liberty $kit/$file
 }
 set ::clock_tree_built 1
-read_sdc constraints/hdm_func.sdc
+read_sdc $sdc
 
 # Read the extracted wires, or estimate them for a layout before routing
 if {[info exists ::env(FIGURES_SPEF)]} {

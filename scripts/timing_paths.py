@@ -371,13 +371,13 @@ def read_stall(session, words, where):
 
 
 # Run one corner and mode in a session of its own
-def run_session(mode, corner, layout, definition, spef, cell_liberty, out):
+def run_session(mode, corner, layout, definition, spef, cell_liberty, sdc, out):
     records = out / f"{mode}_{corner}.txt"
     log_path = out / f"{mode}_{corner}.log"
     records.unlink(missing_ok=True)
     environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER=corner, TIMING_DEF=str(definition.resolve()),
                        TIMING_SPEF=str(spef.resolve()), TIMING_CELL_LIBERTY=str(cell_liberty.resolve()),
-                       TIMING_OUT=str(records.resolve()))
+                       TIMING_SDC=str(sdc), TIMING_OUT=str(records.resolve()))
     command = shlex.split(layout) + ["scripts/timing_paths.tcl"]
     print(f"timing paths: {mode} {corner}: {' '.join(command)}")
     start = time.time()
@@ -704,6 +704,8 @@ def main():
                         help="folder of the corner SPEF files (default: $TIMING_PARASITICS or the sign-off run's)")
     parser.add_argument("--cell-liberty", type=Path, default=None,
                         help="folder of the standard-cell Liberty files (default: the kit's)")
+    parser.add_argument("--constraints", default="constraints/hdm",
+                        help="path of the constraints up to _func.sdc and _shift.sdc (default: release 1.0's)")
     parser.add_argument("--out", type=Path, default=Path("build/own/timing_paths"))
     parser.add_argument("--target", default="timing-paths", help="make target named in the tables' header")
     parser.add_argument("--layout", default=os.environ.get("LAYOUT", ""),
@@ -747,9 +749,10 @@ def main():
         log(f"timing paths: standard-cell Liberty from {cell_liberty}")
         total = 0.0
         for mode, corner in SESSIONS:
+            sdc = Path(f"{arguments.constraints}_{mode}.sdc")
             try:
                 session, seconds, found = run_session(mode, corner, arguments.layout, definition,
-                                                      local_spefs[corner], cell_liberty, arguments.out)
+                                                      local_spefs[corner], cell_liberty, sdc, arguments.out)
             except ParseError as error:
                 problems.append(str(error))
                 continue
@@ -760,7 +763,7 @@ def main():
             sessions[(mode, corner)] = session
             expected = [("def", definition.resolve()), ("spef", local_spefs[corner].resolve()),
                         ("liberty", (cell_liberty / LIBERTY_FILES[corner]).resolve()),
-                        ("sdc", Path(f"constraints/hdm_{mode}.sdc"))]
+                        ("sdc", sdc)]
             for kind, path in expected:
                 if (kind, str(path)) not in session.inputs:
                     problems.append(f"{mode} {corner}: the session did not read {path}")

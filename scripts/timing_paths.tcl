@@ -2,6 +2,10 @@
 
 set corner $::env(TIMING_CORNER)
 set mode $::env(TIMING_MODE)
+set sdc constraints/hdm_$mode.sdc
+if {[info exists ::env(TIMING_SDC)]} {
+    set sdc $::env(TIMING_SDC)
+}
 
 # Write one record as it is found
 set records [open $::env(TIMING_OUT) w]
@@ -40,8 +44,8 @@ puts "timing paths: reading $::env(TIMING_SPEF)"
 read_spef $::env(TIMING_SPEF)
 record input spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/hdm_$mode.sdc
-record input sdc constraints/hdm_$mode.sdc
+read_sdc $sdc
+record input sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(TIMING_SPEF)
 
