@@ -559,7 +559,7 @@ runs/eco.png: build/stamps/eco-picture.sha256
 # place, in build/grade/src. Its testbench, model and vectors are release
 # 1.1's. The flow runs with the grade's settings, which keep release 1.0's
 # outline and write into build/grade.
-.PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-route grade-gds grade-trial
+.PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-gds grade-trial
 
 GRADE_SRC := build/grade/src
 GRADE_FILES := $(sort $(wildcard grade/rtl/*.sv))
@@ -568,6 +568,7 @@ GRADE_SDC := constraints/hdm-140_func.sdc
 GRADE_NETLIST := build/grade/synth/hdm.v
 GRADE_LAYOUT = FLOW_SETTINGS=flow/hdm-140.tcl $(LAYOUT)
 GRADE_FLOW := build/grade/flow
+GRADE_FINAL := build/grade/eco
 
 grade-source: build/grade/src.done
 grade-synth: $(GRADE_NETLIST)
@@ -575,7 +576,8 @@ grade-floorplan: $(GRADE_FLOW)/floorplan.def
 grade-place: $(GRADE_FLOW)/place.def
 grade-cts: $(GRADE_FLOW)/cts.def
 grade-route: $(GRADE_FLOW)/route.def
-grade-gds: $(GRADE_FLOW)/hdm.gds
+grade-eco: $(GRADE_FINAL)/route.def
+grade-gds: $(GRADE_FINAL)/hdm.gds
 
 build/stamps/grade-source.sha256: build/eco/src.done $(ECO_RTL) $(GRADE_FILES) FORCE
 	$(stamp)
@@ -608,7 +610,11 @@ build/stamps/grade-route.sha256: $(GRADE_FLOW)/cts.def $(GRADE_SDC) flow/config.
 		flow/corners.tcl flow/route.tcl tools/tools.mk FORCE
 	$(stamp)
 
-build/stamps/grade-gds.sha256: $(GRADE_FLOW)/route.def flow/gds.py FORCE
+build/stamps/grade-eco.sha256: $(GRADE_FLOW)/route.def $(GRADE_SDC) flow/config.tcl flow/hdm-140.tcl \
+		flow/route_eco.tcl tools/tools.mk FORCE
+	$(stamp)
+
+build/stamps/grade-gds.sha256: $(GRADE_FINAL)/route.def flow/gds.py FORCE
 	$(stamp)
 
 $(GRADE_NETLIST): build/stamps/grade-synth.sha256
@@ -628,8 +634,13 @@ $(GRADE_FLOW)/cts.def: build/stamps/grade-cts.sha256
 $(GRADE_FLOW)/route.def: build/stamps/grade-route.sha256
 	$(GRADE_LAYOUT) flow/route.tcl 2>&1 | tee $(GRADE_FLOW)/route.log
 
-$(GRADE_FLOW)/hdm.gds: build/stamps/grade-gds.sha256
-	python3 flow/gds.py $(GRADE_FLOW)/route.def $@ 2>&1 | tee $(GRADE_FLOW)/gds.log
+# Fix the last timing misses on the routed database
+$(GRADE_FINAL)/route.def: build/stamps/grade-eco.sha256
+	@mkdir -p $(@D)
+	$(GRADE_LAYOUT) flow/route_eco.tcl 2>&1 | tee $(GRADE_FINAL)/route_eco.log
+
+$(GRADE_FINAL)/hdm.gds: build/stamps/grade-gds.sha256
+	python3 flow/gds.py $(GRADE_FINAL)/route.def $@ 2>&1 | tee $(GRADE_FINAL)/gds.log
 
 # Trial of release 1.1's RTL at 7.142 ns
 # Synthesis and placement with the grade's constraints, settings and outline,
@@ -669,7 +680,7 @@ grade-equivalence: $(GRADE_FLOW)/place.def
 
 # Sign-off of the grade
 # The frozen table compares the grade's pins with release 1.0's routed DEF.
-signoff-140: $(GRADE_FLOW)/hdm.gds build/flow/route.def
+signoff-140: $(GRADE_FINAL)/hdm.gds build/flow/route.def
 	@mkdir -p build/signoff
 	signoff run signoff/hdm-140.toml -j $(THREADS) --out build/signoff/hdm-140 2>&1 | tee build/signoff/hdm-140.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm-140.log || { echo "signoff: no passing verdict"; exit 1; }
@@ -689,37 +700,37 @@ grade-checks: grade-scan-sim grade-reset-sim grade-layout-figures grade-tm2-chec
 
 grade-scan-sim:
 	@mkdir -p build/own/grade
-	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --netlist $(GRADE_FLOW)/route.v \
+	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --netlist $(GRADE_FINAL)/route.v \
 		--out build/own/grade/scan_sim 2>&1 | tee build/own/grade/scan_sim.log
 
 grade-reset-sim: build/grade/src.done
 	@mkdir -p build/own/grade
-	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --rtl $(GRADE_RTL) --netlist $(GRADE_FLOW)/route.v \
+	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --rtl $(GRADE_RTL) --netlist $(GRADE_FINAL)/route.v \
 		--out build/own/grade/reset_sim 2>&1 | tee build/own/grade/reset_sim.log
 
 # The SRAM clocks must lead their interface registers by 1.0 to 1.5 ns at the
 # slow corner, around the grade's 1.2 ns
 grade-layout-figures:
 	@mkdir -p build/own/grade
-	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db $(GRADE_FLOW)/route.odb \
-		--spef $(GRADE_FLOW)/route.spef --constraints constraints/hdm-140 --advance 1.0 1.5 \
+	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db $(GRADE_FINAL)/route.odb \
+		--spef $(GRADE_FINAL)/route.spef --constraints constraints/hdm-140 --advance 1.0 1.5 \
 		--out build/own/grade/layout_figures 2>&1 | tee build/own/grade/layout_figures.log
 
 grade-tm2-check:
 	@mkdir -p build/own/grade
-	python3 -u scripts/check_tm2.py $(GRADE_FLOW)/hdm.gds --markers build/own/grade/tm2_check.lyrdb 2>&1 \
+	python3 -u scripts/check_tm2.py $(GRADE_FINAL)/hdm.gds --markers build/own/grade/tm2_check.lyrdb 2>&1 \
 		| tee build/own/grade/tm2_check.log
 
 # Run the directed arctangent case on the grade's routed netlist
 grade-arctan-gates:
 	@mkdir -p build/own/grade
-	$(SIMULATE) -DFUNCTIONAL -nospecify --top hdm_tb $(CELL_MODELS) $(SRAM_MODELS) $(GRADE_FLOW)/route.v \
+	$(SIMULATE) -DFUNCTIONAL -nospecify --top hdm_tb $(CELL_MODELS) $(SRAM_MODELS) $(GRADE_FINAL)/route.v \
 		$(ECO_SRC)/tb/hdm_stream_checker.sv $(ECO_SRC)/tb/hdm_tb.sv +test=arctan +period_ns=7.142 2>&1 \
 		| tee build/own/grade/arctan_gates.log
 	@grep -q '^BENCH PASS' build/own/grade/arctan_gates.log || { echo "grade-arctan-gates: no BENCH PASS"; exit 1; }
 
 grade-timing-paths:
-	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def $(GRADE_FLOW)/route.def \
+	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def $(GRADE_FINAL)/route.def \
 		--parasitics $(GRADE_PARASITICS) --constraints constraints/hdm-140 --out build/own/grade/timing_paths \
 		--target grade-timing-paths
 
@@ -732,31 +743,31 @@ grade-timing-paths:
 
 GRADE_HANDOFF := build/grade/handoff
 GRADE_HANDOFF_SIGNOFF ?= build/signoff/hdm-140
-GRADE_VIEWS = HANDOFF_FROM=$(GRADE_FLOW) HANDOFF_OUT=$(GRADE_HANDOFF) HANDOFF_CONSTRAINTS=constraints/hdm-140
+GRADE_VIEWS = HANDOFF_FROM=$(GRADE_FINAL) HANDOFF_OUT=$(GRADE_HANDOFF) HANDOFF_CONSTRAINTS=constraints/hdm-140
 
 grade-handoff: HANDOFF_DIR := $(GRADE_HANDOFF)
 grade-handoff: $(GRADE_HANDOFF)/hdm.lef build/handoff/hdm.lef
 	$(handoff_check)
-	python3 -u scripts/check_lef.py --lef $(GRADE_HANDOFF)/hdm.lef --def $(GRADE_FLOW)/route.def \
+	python3 -u scripts/check_lef.py --lef $(GRADE_HANDOFF)/hdm.lef --def $(GRADE_FINAL)/route.def \
 		--pin-order $(GRADE_HANDOFF)/hdm_pin_order.txt --same-as build/handoff/hdm.lef \
-		--same-order-as build/handoff/hdm_pin_order.txt 2>&1 | tee $(GRADE_FLOW)/handoff_lef_check.log
+		--same-order-as build/handoff/hdm_pin_order.txt 2>&1 | tee $(GRADE_FINAL)/handoff_lef_check.log
 	python3 -u scripts/check_liberty.py --views $(GRADE_HANDOFF) --out build/grade/handoff_check \
-		--signoff $(GRADE_HANDOFF_SIGNOFF) --def $(GRADE_FLOW)/route.def --constraints constraints/hdm-140 \
-		--sta "$(TIMER)" 2>&1 | tee $(GRADE_FLOW)/handoff_liberty_check.log
+		--signoff $(GRADE_HANDOFF_SIGNOFF) --def $(GRADE_FINAL)/route.def --constraints constraints/hdm-140 \
+		--sta "$(TIMER)" 2>&1 | tee $(GRADE_FINAL)/handoff_liberty_check.log
 	@echo "grade-handoff: PASS"
 
 # Damage copies of the grade's views, a moved pin among them, and see every
 # check fail on them
 grade-handoff-damage: $(GRADE_HANDOFF)/hdm.lef build/handoff/hdm.lef
 	python3 -u scripts/damage_views.py build/grade/handoff_damage/lef --lef $(GRADE_HANDOFF)/hdm.lef \
-		--pin-order $(GRADE_HANDOFF)/hdm_pin_order.txt --def $(GRADE_FLOW)/route.def \
+		--pin-order $(GRADE_HANDOFF)/hdm_pin_order.txt --def $(GRADE_FINAL)/route.def \
 		--same-as build/handoff/hdm.lef --same-order-as build/handoff/hdm_pin_order.txt 2>&1 \
-		| tee $(GRADE_FLOW)/handoff_damage_lef.log
+		| tee $(GRADE_FINAL)/handoff_damage_lef.log
 	python3 -u scripts/damage_liberty.py --views $(GRADE_HANDOFF) --out build/grade/handoff_damage/liberty -- \
-		--signoff $(GRADE_HANDOFF_SIGNOFF) --def $(GRADE_FLOW)/route.def --constraints constraints/hdm-140 \
-		--sta "$(TIMER)" 2>&1 | tee $(GRADE_FLOW)/handoff_damage_liberty.log
+		--signoff $(GRADE_HANDOFF_SIGNOFF) --def $(GRADE_FINAL)/route.def --constraints constraints/hdm-140 \
+		--sta "$(TIMER)" 2>&1 | tee $(GRADE_FINAL)/handoff_damage_liberty.log
 
-build/stamps/grade-handoff.sha256: $(GRADE_FLOW)/hdm.gds $(GRADE_FLOW)/route.def constraints/hdm-140_func.sdc \
+build/stamps/grade-handoff.sha256: $(GRADE_FINAL)/hdm.gds $(GRADE_FINAL)/route.def constraints/hdm-140_func.sdc \
 		constraints/hdm-140_shift.sdc flow/handoff.tcl scripts/pin_order.py scripts/lef_antenna.tcl \
 		tools/tools.mk FORCE
 	$(stamp)
@@ -764,13 +775,13 @@ build/stamps/grade-handoff.sha256: $(GRADE_FLOW)/hdm.gds $(GRADE_FLOW)/route.def
 $(GRADE_HANDOFF)/hdm.lef: build/stamps/grade-handoff.sha256
 	rm -rf $(GRADE_HANDOFF)
 	mkdir -p $(GRADE_HANDOFF)
-	cp $(GRADE_FLOW)/hdm.gds $(GRADE_HANDOFF)/hdm.gds
-	cp $(GRADE_FLOW)/route.v $(GRADE_HANDOFF)/hdm.v
-	$(GRADE_VIEWS) HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl 2>&1 | tee $(GRADE_FLOW)/handoff_extract.log
+	cp $(GRADE_FINAL)/hdm.gds $(GRADE_HANDOFF)/hdm.gds
+	cp $(GRADE_FINAL)/route.v $(GRADE_HANDOFF)/hdm.v
+	$(GRADE_VIEWS) HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl 2>&1 | tee $(GRADE_FINAL)/handoff_extract.log
 	for view in slow:func fast:func slow:shift fast:shift; do \
 		$(GRADE_VIEWS) HANDOFF_CORNER=$${view%:*} HANDOFF_MODE=$${view#*:} $(LAYOUT) flow/handoff.tcl 2>&1 \
-			| tee $(GRADE_FLOW)/handoff_$${view#*:}_$${view%:*}.log || exit 1; \
+			| tee $(GRADE_FINAL)/handoff_$${view#*:}_$${view%:*}.log || exit 1; \
 	done
-	HANDOFF_ODB=$(GRADE_FLOW)/route.odb HANDOFF_LEF=$(GRADE_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
-		2>&1 | tee $(GRADE_FLOW)/handoff_antenna.log
-	python3 scripts/pin_order.py $(GRADE_FLOW)/route.def $(GRADE_HANDOFF)/hdm_pin_order.txt
+	HANDOFF_ODB=$(GRADE_FINAL)/route.odb HANDOFF_LEF=$(GRADE_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
+		2>&1 | tee $(GRADE_FINAL)/handoff_antenna.log
+	python3 scripts/pin_order.py $(GRADE_FINAL)/route.def $(GRADE_HANDOFF)/hdm_pin_order.txt

@@ -49,3 +49,10 @@ set route_setup_margin 0.45
 # routes overflowed under SRAM row 3. The middle band takes 220 of the free
 # height's 680 shares, the lane bands 230 each.
 set band_shares {230 220}
+
+# Timing ECO on the routed layout
+# The routed database is repaired on its extracted wires, with sign-off's
+# spread of capacitance, and written into a folder of its own.
+set eco_dir $grade_dir/eco
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05

@@ -7,8 +7,8 @@ design = "grade/design.json"
 
 [files]
 synth = "build/grade/synth/hdm.v"
-def = "build/grade/flow/route.def"
-gds = "build/grade/flow/hdm.gds"
+def = "build/grade/eco/route.def"
+gds = "build/grade/eco/hdm.gds"
 
 # The layout is drawn on the kit's own LEF, whose via rules its DEF names
 [platform]

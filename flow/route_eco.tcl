@@ -1,0 +1,150 @@
+# Timing ECO on the routed layout
+
+source flow/config.tcl
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells $kit/sg13g2_stdcell
+set sram $kit/sg13g2_sram
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+file mkdir $eco_dir
+
+# Read the kit views at the slow and fast corners
+define_corners slow fast
+read_liberty -corner slow $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $cells/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Read the routed database
+read_db $flow_dir/route.odb
+set block [ord::get_db_block]
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}
+set_wire_rc -signal -layers {Metal3 Metal2}
+set_wire_rc -clock -layers {Metal5 Metal4}
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-Metal5
+
+# Report the worst setup and hold slack of each corner
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        set line "$stage: $corner"
+        foreach {check delay} {setup max hold min} {
+            set worst ""
+            set failing 0
+            foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+                incr failing
+            }
+            foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            append line [format " %s %.3f ns (%d ends below 0)" $check $worst $failing]
+        }
+        puts $line
+    }
+}
+
+# Extract the routed wires and scale them to each corner
+# Sign-off times the slow corner with 12% more capacitance than the nominal
+# extraction and the fast corner with 12% less, so the ECO reads the same.
+proc read_corner_parasitics {nominal} {
+    foreach {corner spread} {slow 1.12 fast 0.88} {
+        set source [open $nominal]
+        set target [open [file rootname $nominal]_$corner.spef w]
+        set section ""
+        while {[gets $source line] >= 0} {
+            if {[string index $line 0] eq "*"} {
+                set section [lindex [split $line] 0]
+            } elseif {$section eq "*CAP" && $line ne ""} {
+                set at [string last " " $line]
+                set line "[string range $line 0 $at][format %.6g [expr {[string range $line $at+1 end] * $spread}]]"
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        read_spef -corner $corner [file rootname $nominal]_$corner.spef
+    }
+}
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $eco_dir/before.spef
+read_corner_parasitics $eco_dir/before.spef
+report_slack "route eco: before"
+
+# Note every cell's master and place
+# A net is routed again only where one of its cells was added, resized or
+# moved by the repair.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup, then hold, on the extracted wires
+# The fillers leave first, so that new and larger cells find room beside
+# their nets.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+
+# Route the changed nets again
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "route eco: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# Fill the rows again and route in detail
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $eco_dir/route_drc.rpt \
+    -bottom_routing_layer Metal1 -top_routing_layer TopMetal1
+check_antennas
+
+# Save the stage
+write_def $eco_dir/route.def
+write_db $eco_dir/route.odb
+write_verilog $eco_dir/route.v
+puts "route eco: wrote $eco_dir/route.def"
+
+# Time the layout from extracted wires
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $eco_dir/route.spef
+read_corner_parasitics $eco_dir/route.spef
+report_design_area
+report_clock_skew -digits 3
+report_slack "route eco: after"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $eco_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $eco_dir/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
