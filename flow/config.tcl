@@ -19,6 +19,29 @@ set placement_options {-timing_driven -density 0.6}
 # Setup margin of the repair on the global routes
 set route_setup_margin 0.02
 
+# Let repair resize the port buffers
+set keep_port_buffers 0
+
 if {[info exists ::env(FLOW_SETTINGS)]} {
     source $::env(FLOW_SETTINGS)
+}
+
+# Hold the buffer at every signal port, where the configuration asks
+# Hold repair otherwise shrinks a port's buffer to slow the path behind it,
+# which leaves a cell of the smallest drive on a long port net. The buffers
+# are found by the names that placement gives them, since a hold cell may
+# later stand between a port and its buffer. The mark does not travel in DEF,
+# so every stage that reads one sets it again.
+proc hold_port_buffers {} {
+    if {!$::keep_port_buffers} {
+        return
+    }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(input\d+|output\d+|test_mode_buffer)$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "config: $count port buffers held"
 }

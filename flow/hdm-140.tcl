@@ -52,7 +52,17 @@ set band_shares {230 220}
 
 # Timing ECO on the routed layout
 # The routed database is repaired on its extracted wires, with sign-off's
-# spread of capacitance, and written into a folder of its own.
+# spread of capacitance, and written into a folder of its own. A cell on a
+# port path whose edge is slower than 0.3 ns at the slow corner is made
+# stronger first.
 set eco_dir $grade_dir/eco
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_port_slew_ns 0.3
+
+# Port buffers as placed
+# With 1.5 ns of clock latency against a minimum input delay of 0, hold
+# repair shrank 31 of the port buffers to sg13g2_buf_1, which then drove up
+# to 196 fF with a 1.2 ns slew. Held, they keep sg13g2_buf_4, and the
+# repair puts its delay beside the registers.
+set keep_port_buffers 1

@@ -23,6 +23,7 @@ buffer_scan_enable
 buffer_ports -buffer_cell sg13g2_buf_4
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 \
     -buffer_name test_mode_buffer -net_name test_mode_buffered
+hold_port_buffers
 
 # Join the supply pins of the new cells
 # The connection rules of the floorplan do not travel in DEF, and the scan

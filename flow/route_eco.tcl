@@ -17,6 +17,8 @@ read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m
 # Read the routed database
 read_db $flow_dir/route.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+hold_port_buffers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
@@ -86,6 +88,62 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Strengthen the weak cells on the port paths
+# A cell between a functional port and its registers whose output edge is
+# slower than the limit takes its stronger twin, or a buffer right behind it
+# where the kit has none, since a port path should not hang on a cell too weak
+# for its load. Both are then held, or hold repair would shrink them again to
+# slow the path. The held port buffers are left as they are.
+source scripts/port_cone.tcl
+set strengthened [dict create]
+foreach port [get_ports {in_* out_* raw_in_* raw_out_*}] {
+    if {[get_property $port direction] eq "input"} {
+        set cone [get_fanout -from $port -only_cells -flat]
+    } else {
+        set cone [get_fanin -to $port -only_cells -flat]
+    }
+    foreach cell $cone {
+        set name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [dict exists $strengthened $name] || [$inst isDoNotTouch]
+                || [port_path_pins $cell $port] eq ""} {
+            continue
+        }
+        foreach pin [port_path_pins $cell $port] {
+            set slew [get_property $pin slew_max]
+            if {$slew <= $eco_port_slew_ns} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            set twin ""
+            if {[regexp {^(.*)_(\d+)$} $master -> base drive]} {
+                foreach stronger {2 4 8} {
+                    if {$stronger > $drive && [get_lib_cells -quiet */${base}_$stronger] ne ""} {
+                        set twin ${base}_$stronger
+                        break
+                    }
+                }
+            }
+            if {$twin ne ""} {
+                replace_cell $name $twin
+                $inst setDoNotTouch 1
+            } else {
+                set twin "sg13g2_buf_4 behind it"
+                lassign [$inst getLocation] x y
+                set buffer [insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell sg13g2_buf_4 \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name port_drive_[dict size $strengthened] -net_name port_drive_net_[dict size $strengthened]]
+                [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+            }
+            dict set strengthened $name $twin
+            puts [format "route eco: %s (%s) drives a %.3f ns edge behind %s, now %s" \
+                $name $master $slew [get_full_name $port] $twin]
+            break
+        }
+    }
+}
+puts "route eco: [dict size $strengthened] cells on port paths strengthened"
 
 # Repair setup, then hold, on the extracted wires
 # The fillers leave first, so that new and larger cells find room beside
