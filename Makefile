@@ -695,7 +695,7 @@ signoff-140: $(GRADE_FINAL)/hdm.gds build/flow/route.def
 GRADE_PARASITICS ?= build/signoff/hdm-140/parasitics
 
 grade-checks: grade-scan-sim grade-reset-sim grade-layout-figures grade-tm2-check grade-arctan-gates \
-		grade-timing-paths
+		grade-timing-paths grade-block-end grade-port-paths grade-products
 	@echo "grade-checks: $(words $^) passed, 0 failed"
 
 grade-scan-sim:
@@ -728,6 +728,17 @@ grade-arctan-gates:
 		$(ECO_SRC)/tb/hdm_stream_checker.sv $(ECO_SRC)/tb/hdm_tb.sv +test=arctan +period_ns=7.142 2>&1 \
 		| tee build/own/grade/arctan_gates.log
 	@grep -q '^BENCH PASS' build/own/grade/arctan_gates.log || { echo "grade-arctan-gates: no BENCH PASS"; exit 1; }
+
+# Hold every cell between a functional port and its registers to an edge of
+# 0.5 ns at the slow corner, with the sign-off parasitics, so that no port
+# path hangs on a cell too weak for its load
+.PHONY: grade-port-paths
+grade-port-paths:
+	@mkdir -p build/own/grade
+	PORTS_DB=$(GRADE_FINAL)/route.odb PORTS_SDC=constraints/hdm-140_func.sdc \
+		PORTS_SPEF=$(GRADE_PARASITICS)/slow_1p08V_125C.spef PORTS_SLEW_NS=0.5 \
+		PORTS_OUT=build/own/grade/port_paths.txt $(LAYOUT) scripts/port_paths.tcl 2>&1 \
+		| tee build/own/grade/port_paths.log
 
 grade-timing-paths:
 	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def $(GRADE_FINAL)/route.def \
@@ -785,3 +796,28 @@ $(GRADE_HANDOFF)/hdm.lef: build/stamps/grade-handoff.sha256
 	HANDOFF_ODB=$(GRADE_FINAL)/route.odb HANDOFF_LEF=$(GRADE_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
 		2>&1 | tee $(GRADE_FINAL)/handoff_antenna.log
 	python3 scripts/pin_order.py $(GRADE_FINAL)/route.def $(GRADE_HANDOFF)/hdm_pin_order.txt
+
+# See the block-end assertion fire once
+# A copy of the grade's RTL ends the block one tick early, which must stop the
+# workload run on the assertion that nothing is in flight at the block end.
+.PHONY: grade-block-end
+grade-block-end: build/grade/src.done
+	rm -rf build/grade/block_end
+	mkdir -p build/grade/block_end build/own/grade
+	cp $(GRADE_RTL) build/grade/block_end/
+	sed -i "s/DRAIN_TICKS = 12'd44;/DRAIN_TICKS = 12'd43;/" build/grade/block_end/hdm_sequencer.sv
+	grep -q "DRAIN_TICKS = 12'd43;" build/grade/block_end/hdm_sequencer.sv
+	! $(SIMULATE) -DFUNCTIONAL --top hdm_tb $(patsubst $(GRADE_SRC)/rtl/%,build/grade/block_end/%,$(GRADE_RTL)) \
+		$(ECO_SRC)/tb/hdm_stream_checker.sv $(ECO_SRC)/tb/hdm_tb.sv $(SRAM_MODELS) tests/models/sg13g2_slgcp_1.v \
+		+test=workload +period_ns=7.142 > build/own/grade/block_end.log 2>&1
+	grep -m3 "block end at tick" build/own/grade/block_end.log
+	@echo "grade-block-end: PASS, the assertion fired with the block end one tick early"
+
+# Compare the grade's mixer and filter products with release 1.1's for every
+# pair of operands
+.PHONY: grade-products
+
+grade-products: build/eco/src.done
+	@mkdir -p build/own/grade
+	python3 -u scripts/lane_products.py --release $(ECO_SRC)/rtl/hdm_lane.sv --grade grade/rtl/hdm_lane.sv \
+		--out build/own/grade/lane_products 2>&1 | tee build/own/grade/lane_products.log
