@@ -821,3 +821,14 @@ grade-products: build/eco/src.done
 	@mkdir -p build/own/grade
 	python3 -u scripts/lane_products.py --release $(ECO_SRC)/rtl/hdm_lane.sv --grade grade/rtl/hdm_lane.sv \
 		--out build/own/grade/lane_products 2>&1 | tee build/own/grade/lane_products.log
+
+# Picture of the grade's routed layout
+.PHONY: grade-picture
+grade-picture: runs/grade.png
+
+build/stamps/grade-picture.sha256: $(GRADE_FINAL)/route.def flow/route_picture.tcl flow/hdm-140.tcl tools/tools.mk FORCE
+	$(stamp)
+
+runs/grade.png: build/stamps/grade-picture.sha256
+	FLOW_SETTINGS=flow/hdm-140.tcl $(PICTURE) flow/route_picture.tcl 2>&1 | tee $(GRADE_FINAL)/route_picture.log
+	convert $(GRADE_FINAL)/routed.png -colors 32 -set comment "make grade-picture, from $(GRADE_FINAL)/route.def" PNG8:$@
