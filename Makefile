@@ -95,7 +95,8 @@ runs/routed.png: build/stamps/routed-picture.sha256
 # Checks
 .PHONY: ci model-test cases bench mutants equivalence early floorplan-check eco-bench eco-mutants
 
-ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants
+ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants \
+		grade-products
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
