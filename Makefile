@@ -96,7 +96,7 @@ runs/routed.png: build/stamps/routed-picture.sha256
 .PHONY: ci model-test cases bench mutants equivalence early floorplan-check eco-bench eco-mutants
 
 ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants \
-		grade-products
+		grade-products grade-early grade-equivalence
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
