@@ -53,7 +53,7 @@ set band_shares {230 220}
 # Timing ECO on the routed layout
 # The routed database is repaired on its extracted wires, with sign-off's
 # spread of capacitance, and written into a folder of its own. A cell on a
-# port path whose edge is slower than 0.3 ns at the slow corner is made
+# port or stall path whose edge is slower than 0.3 ns at the slow corner is made
 # stronger first.
 set eco_dir $grade_dir/eco
 set eco_setup_margin 0.05

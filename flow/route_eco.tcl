@@ -89,28 +89,24 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Strengthen the weak cells on the port paths
-# A cell between a functional port and its registers whose output edge is
-# slower than the limit takes its stronger twin, or a buffer right behind it
-# where the kit has none, since a port path should not hang on a cell too weak
-# for its load. Both are then held, or hold repair would shrink them again to
-# slow the path. The held port buffers are left as they are.
+# Strengthen the weak cells on the port and stall paths
+# A cell between a functional port and its registers, or in the stall's cone
+# into its copies, whose output edge is slower than the limit takes its
+# stronger twin, or a buffer right behind it where the kit has none. Such a
+# path should not hang on a cell too weak for its load, and the stall must
+# reach every copy in one cycle. Both are then held, or hold repair would
+# shrink them again to slow the path. The held port buffers stay as they are.
 source scripts/port_cone.tcl
 set strengthened [dict create]
-foreach port [get_ports {in_* out_* raw_in_* raw_out_*}] {
-    if {[get_property $port direction] eq "input"} {
-        set cone [get_fanout -from $port -only_cells -flat]
-    } else {
-        set cone [get_fanin -to $port -only_cells -flat]
-    }
+proc strengthen {label side cone} {
+    global block dbu strengthened eco_port_slew_ns
     foreach cell $cone {
         set name [get_full_name $cell]
         set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [dict exists $strengthened $name] || [$inst isDoNotTouch]
-                || [port_path_pins $cell $port] eq ""} {
+        if {$inst eq "NULL" || [dict exists $strengthened $name] || [$inst isDoNotTouch]} {
             continue
         }
-        foreach pin [port_path_pins $cell $port] {
+        foreach pin [port_path_pins $cell $side] {
             set slew [get_property $pin slew_max]
             if {$slew <= $eco_port_slew_ns} {
                 continue
@@ -137,13 +133,23 @@ foreach port [get_ports {in_* out_* raw_in_* raw_out_*}] {
                 [sta::sta_to_db_inst $buffer] setDoNotTouch 1
             }
             dict set strengthened $name $twin
-            puts [format "route eco: %s (%s) drives a %.3f ns edge behind %s, now %s" \
-                $name $master $slew [get_full_name $port] $twin]
+            puts [format "route eco: %s (%s) drives a %.3f ns edge on the path of %s, now %s" \
+                $name $master $slew $label $twin]
             break
         }
     }
 }
-puts "route eco: [dict size $strengthened] cells on port paths strengthened"
+foreach port [get_ports {in_* out_* raw_in_* raw_out_*}] {
+    set side [get_property $port direction]
+    if {$side eq "input"} {
+        strengthen [get_full_name $port] input [get_fanout -from $port -only_cells -flat]
+    } else {
+        strengthen [get_full_name $port] output [get_fanin -to $port -only_cells -flat]
+    }
+}
+set copies [get_pins -of_objects [get_cells {*stall$_DFF_PP1_}] -filter "name == D"]
+strengthen "the stall" output [get_fanin -to $copies -only_cells -flat]
+puts "route eco: [dict size $strengthened] cells on port and stall paths strengthened"
 
 # Repair setup, then hold, on the extracted wires
 # The fillers leave first, so that new and larger cells find room beside

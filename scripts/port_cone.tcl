@@ -1,12 +1,13 @@
-# Output pins of a cell that lie on a port's paths
+# Output pins of a cell that lie on the paths of a cone
 
-# The cone of an input port ends at the registers that capture it, so their
-# outputs are not on its paths. The cone of an output port starts at the
-# registers that launch it, and the clock tree behind them is left out.
-proc port_path_pins {cell port} {
+# A cone that fans out from an input ends at the registers that capture it,
+# so their outputs are not on its paths. A cone that fans in to an output or
+# a register starts at the registers that launch it, and the clock tree
+# behind them is left out.
+proc port_path_pins {cell side} {
     set master [get_property $cell ref_name]
     set sequential [regexp {^sg13g2_(s?df|dl|slgcp)} $master]
-    if {[get_property $port direction] eq "input" && $sequential} {
+    if {$side eq "input" && $sequential} {
         return {}
     }
     set pins {}

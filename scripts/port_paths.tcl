@@ -37,7 +37,7 @@ foreach port [lsort [lmap object [get_ports {in_* out_* raw_in_* raw_out_*}] {ge
     set worst_slew 0.0
     set worst_at "-"
     foreach cell $cone {
-        foreach pin [port_path_pins $cell [get_ports $port]] {
+        foreach pin [port_path_pins $cell $side] {
             set slew [get_property $pin slew_max]
             if {$slew > $worst_slew} {
                 set worst_slew $slew
