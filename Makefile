@@ -696,7 +696,7 @@ signoff-140: $(GRADE_FINAL)/hdm.gds build/flow/route.def
 GRADE_PARASITICS ?= build/signoff/hdm-140/parasitics
 
 grade-checks: grade-scan-sim grade-reset-sim grade-layout-figures grade-tm2-check grade-arctan-gates \
-		grade-timing-paths grade-block-end grade-port-paths grade-products
+		grade-timing-paths grade-block-end grade-port-paths grade-products grade-sram-sides grade-margins
 	@echo "grade-checks: $(words $^) passed, 0 failed"
 
 grade-scan-sim:
@@ -833,3 +833,24 @@ build/stamps/grade-picture.sha256: $(GRADE_FINAL)/route.def flow/route_picture.t
 runs/grade.png: build/stamps/grade-picture.sha256
 	FLOW_SETTINGS=flow/hdm-140.tcl $(PICTURE) flow/route_picture.tcl 2>&1 | tee $(GRADE_FINAL)/route_picture.log
 	convert $(GRADE_FINAL)/routed.png -colors 32 -set comment "make grade-picture, from $(GRADE_FINAL)/route.def" PNG8:$@
+
+# Ends within a tenth of the period, by unit
+# The grade's final layout with the sign-off parasitics at the slow corner
+# shows what a clock 10% faster would meet first.
+.PHONY: grade-margins
+grade-margins:
+	@mkdir -p build/own/grade
+	UNIT_DEF=$(GRADE_FINAL)/route.def UNIT_SPEF=$(GRADE_PARASITICS)/slow_1p08V_125C.spef UNIT_BOUND=0.714 \
+		UNIT_PATHS=build/own/grade/margins.txt $(GRADE_LAYOUT) scripts/unit_paths.tcl 2>&1 \
+		| tee build/own/grade/margins.log
+
+# Worst SRAM read and input paths at both corners, with the sign-off
+# parasitics, which the SRAM clock advance trades against each other
+.PHONY: grade-sram-sides
+grade-sram-sides:
+	@mkdir -p build/own/grade
+	for view in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		SIDES_CORNER=$${view%:*} SIDES_DB=$(GRADE_FINAL)/route.odb SIDES_SDC=constraints/hdm-140_func.sdc \
+			SIDES_SPEF=$(GRADE_PARASITICS)/$${view#*:}.spef SIDES_OUT=build/own/grade/sram_sides_$${view%:*}.txt \
+			$(LAYOUT) scripts/sram_sides.tcl 2>&1 | tee build/own/grade/sram_sides_$${view%:*}.log || exit 1; \
+	done

@@ -1,9 +1,20 @@
-# Worst placed paths by unit
+# Worst paths by unit
 
 source flow/config.tcl
 set start_def $flow_dir/place.def
+if {[info exists ::env(UNIT_DEF)]} {
+    set start_def $::env(UNIT_DEF)
+}
 source flow/setup.tcl
-estimate_parasitics -placement
+
+# Read extracted wires where given, else estimate them from the placement
+if {[info exists ::env(UNIT_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    read_spef $::env(UNIT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Unit of a pin, from its instance name
 # Registers keep their RTL names, so the first part of the name is the unit.
@@ -26,6 +37,9 @@ proc unit_of {pin} {
 # Every endpoint under the slack bound counts, so that a unit with many
 # failing ends shows its worst and its count.
 set bound 3.0
+if {[info exists ::env(UNIT_BOUND)]} {
+    set bound $::env(UNIT_BOUND)
+}
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $bound]
 puts "unit paths: [llength $paths] endpoints under $bound ns"
 array set worst {}
