@@ -96,7 +96,7 @@ runs/routed.png: build/stamps/routed-picture.sha256
 .PHONY: ci model-test cases bench mutants equivalence early floorplan-check eco-bench eco-mutants
 
 ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants \
-		grade-products grade-early grade-equivalence
+		grade-formal grade-products grade-early grade-equivalence
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -696,7 +696,8 @@ signoff-140: $(GRADE_FINAL)/hdm.gds build/flow/route.def
 GRADE_PARASITICS ?= build/signoff/hdm-140/parasitics
 
 grade-checks: grade-scan-sim grade-reset-sim grade-layout-figures grade-tm2-check grade-arctan-gates \
-		grade-timing-paths grade-block-end grade-port-paths grade-products grade-sram-sides grade-margins
+		grade-timing-paths grade-block-end grade-port-paths grade-products grade-sram-sides grade-margins \
+		grade-formal
 	@echo "grade-checks: $(words $^) passed, 0 failed"
 
 grade-scan-sim:
@@ -854,3 +855,9 @@ grade-sram-sides:
 			SIDES_SPEF=$(GRADE_PARASITICS)/$${view#*:}.spef SIDES_OUT=build/own/grade/sram_sides_$${view%:*}.txt \
 			$(LAYOUT) scripts/sram_sides.tcl 2>&1 | tee build/own/grade/sram_sides_$${view%:*}.log || exit 1; \
 	done
+
+# Prove the grade's surviving arctangent mutant unobservable, as for release
+# 1.1, beside a control mutant that must be caught
+.PHONY: grade-formal
+grade-formal: build/grade/src.done
+	python3 -u scripts/formal_mutants.py --release 1.2 --out build/grade/formal 2>&1 | tee build/grade/formal.log

@@ -77,6 +77,8 @@ FRAMER_SELECT_OPEN_STUCK = "    assign select_response = response_left & ((respo
 ARCTAN_SHIFT = "        shifted = sum <<< shift;\n"
 ARCTAN_SHIFT_BIT0_STUCK = "        shifted = (sum <<< shift) & ~24'd1;\n"
 ARCTAN_SHIFT_BIT5_STUCK = "        shifted = (sum <<< shift) & ~24'd32;\n"
+ARCTAN_STEP = "            result_step <= final_vector.z - carry_phase[DEPTH-1];\n"
+ARCTAN_STEP_OFF_BY_ONE = "            result_step <= final_vector.z - carry_phase[DEPTH-1] - 16'd1;\n"
 
 # A proof must pass by induction. A control must fail, with a counterexample on
 # an output, or the miter and its assumptions see nothing.
@@ -138,6 +140,24 @@ RUNS = [
         "source": "build/eco/src/rtl/hdm_arctan.sv",
         "module": "hdm_arctan",
         "change": (ARCTAN_SHIFT, ARCTAN_SHIFT_BIT5_STUCK),
+    },
+    {
+        "name": "grade_arctan_narrow_shift",
+        "kind": "proof",
+        "release": "1.2",
+        "sby": "formal/arctan_narrow_shift_140.sby",
+        "source": "build/grade/src/rtl/hdm_arctan.sv",
+        "module": "hdm_arctan",
+        "change": (ARCTAN_SHIFT, ARCTAN_SHIFT_BIT0_STUCK),
+    },
+    {
+        "name": "grade_arctan_step_off_by_one",
+        "kind": "control",
+        "release": "1.2",
+        "sby": "formal/arctan_narrow_shift_140.sby",
+        "source": "build/grade/src/rtl/hdm_arctan.sv",
+        "module": "hdm_arctan",
+        "change": (ARCTAN_STEP, ARCTAN_STEP_OFF_BY_ONE),
     },
 ]
 
@@ -220,7 +240,7 @@ def main():
     parser.add_argument("--out", default="build/formal", help="work folder")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     parser.add_argument("--only", help="comma-separated run names")
-    parser.add_argument("--release", default="1.0", choices=["1.0", "1.1"],
+    parser.add_argument("--release", default="1.0", choices=["1.0", "1.1", "1.2"],
                         help="release whose surviving mutants are checked (default 1.0)")
     arguments = parser.parse_args()
 
