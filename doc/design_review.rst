@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits, errors and mode
 changes, and timing budgets. A second reading of the plan added cases C1 to
 C5. The plan of release 1.1, the normalized arctangent input made as a
-functional ECO, was reviewed in the same way and added cases E1 to E3. Each
+functional ECO, was reviewed in the same way and added cases E1 to E3, and
+the plan of the 140 MHz grade added cases G1 to G4. Each
 row gives the failing case, its severity, the fix that is now in the
 specification, and the testbench run (``+test=NAME``) or flow run that covers
 it.
@@ -173,3 +174,51 @@ it.
        are counted in the ECO's figures and exceptions.
      - ``arctan`` on release 1.1, pairs (1, 0), (7, -3), (6, -5), (0, -6)
        and more within bits 3:0
+   * - G1
+     - Every signal pin of the abstract carries antenna figures taken from the
+       routed port nets, and a new layout routes every port net again, so an
+       abstract of the grade that equals release 1.0's byte for byte would be
+       false for the grade's GDS. The grade's ``.latency`` views change with
+       its clock tree and SRAM advance.
+     - serious
+     - The pin order stays byte-equal to release 1.0's. The grade's abstract
+       must equal release 1.0's except the pins' antenna figures, and the
+       check fails on any other difference. The integration notes list the
+       LEF and the latency views among the views that an integrator replaces.
+     - ``make grade-handoff`` (2,423 antenna lines in 385 pins differ, the
+       other 3,185 lines equal) and ``make grade-handoff-damage``, which
+       fails on a pin moved by three tracks and passes an antenna change
+   * - G2
+     - The block ends at tick 2N + 40, the last phase write-back, and the
+       frame's last beat falls just before it. A stage added to the
+       arctangent puts both after the block end, so the idle stall freezes
+       the framer before ``out_tlast``, the frame ends only with the next
+       block, and a status response can come ahead of the frame's end.
+     - serious
+     - The block end moves with the arctangent to 2N + 44, the tick of both
+       the last phase write-back and the frame's last FIFO write. An RTL
+       assertion at the block end checks that no write-back waits, no result
+       is in flight and the framer has taken the frame's last beat.
+     - ``workload`` (2,093 block cycles), ``config`` and both
+       ``backpressure`` runs, whose status reads fall between and inside
+       blocks, on the grade at 7.142 ns with the assertion in force; the
+       assertion fires in the workload run with the block end one tick early
+   * - G3
+     - The planned lane fix worked on the accumulation, off the failing
+       product stage, and could not saturate at every add. The planned
+       arctangent fix started after ``input_shift``, and the table left out
+       the two chained CORDIC iterations.
+     - serious
+     - The products are formed in carry-save form in their own stage and
+       finished in the next, and the accumulation keeps its saturation at
+       every add. The arctangent takes one CORDIC iteration a stage. Each
+       change was made for a path of a placed or routed layout.
+     - run T1 (``runs/grade-trial.rst``), the worst placed path into every
+       unit, and the trial-to-closing history (``runs/grade-closing.rst``)
+   * - G4
+     - A locked ``tb/`` without a pending list would allow only tool rows.
+     - not a fault
+     - The lock holds ``tb/pending`` with one row for every item of the
+       grade, which the project's copy narrows. No ``signoff/pending`` stands
+       beside it.
+     - ``signoff lock``

@@ -90,6 +90,85 @@ static IR drop 0.146% (run E2). The other figures on this page are release
 1.0's and hold for release 1.1 where they concern the outline, pins, grid
 and clocks.
 
+Release 1.2, the 140 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 140 MHz grade is a block of its own for the chip's faster grade, with
+``core_clk`` at 7.142 ns. It has release 1.1's function and ports, release
+1.0's outline, pins and pin order, and a new layout. ``make grade-handoff``
+builds its views into ``build/grade/handoff/`` and checks them as ``make
+handoff`` checks release 1.0's, against the grade's layout and its sign-off
+run. It fails unless the pin order equals release 1.0's byte for byte and the
+abstract equals release 1.0's in every line but the pins' antenna figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - The grade
+   * - ``hdm.gds``, ``hdm.v``
+     - replace: a new layout
+   * - ``hdm.lef``
+     - replace: the outline, pins, layers and obstructions are release
+       1.0's, but the antenna figures of 385 pins follow the grade's port
+       nets (2,423 lines). Every output is driven by ``sg13g2_buf_4``, with
+       1.414 um2 of diffusion
+   * - ``hdm_slow.lib``, ``hdm_fast.lib``, ``hdm_shift_slow.lib``,
+       ``hdm_shift_fast.lib`` and their ``.latency`` files
+     - replace: written from the grade's layout, whose clock tree and SRAM
+       advance are new
+   * - ``hdm_slow.spef``, ``hdm_fast.spef``
+     - replace
+   * - ``hdm_func.sdc``, ``hdm_shift.sdc``
+     - replace: ``core_clk`` at 7.142 ns, the crossing bounds at 7.142 ns and
+       the core scan ports' budgets at 1.785 ns
+   * - ``hdm_pin_order.txt``
+     - keep: equal to release 1.0's
+
+Clock the grade's ``core_clk`` at 140 MHz. The port budgets count from
+1.974 ns at the slow corner (the reference register's late latency in
+``hdm_slow.latency``), and the views are at most 8 ps optimistic against
+sign-off (run G4, ``in_tdata[50]`` input hold at the slow corner). Each reset
+must still be held low for 100 ns, which is 14 cycles of the grade's
+``core_clk``. Power at the workload is 87.9 mW at the typical corner,
+leakage 66.0 uW at the slow corner and the static IR drop 0.201% (run G4).
+The grade's insertion delays are below (layout figures on the layout of run
+G4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, min to max
+     - Mean
+     - Skew
+   * - ``core_clk``
+     - slow
+     - 1.835 to 1.997 ns
+     - 1.905 ns
+     - 0.162 ns
+   * - ``core_clk``
+     - fast
+     - 0.833 to 0.953 ns
+     - 0.869 ns
+     - 0.120 ns
+   * - ``fabric_clk``
+     - slow
+     - 0.750 to 0.760 ns
+     - 0.754 ns
+     - 0.009 ns
+   * - ``fabric_clk``
+     - fast
+     - 0.358 to 0.371 ns
+     - 0.367 ns
+     - 0.013 ns
+
+The grade's SRAM clocks lead their interface registers by 1.30 to 1.35 ns at
+the slow corner and 0.59 to 0.63 ns at the fast one. The other figures on
+this page are release 1.0's and hold for the grade where they concern the
+outline, pins and grid.
+
 Outline and pins
 ----------------
 

@@ -422,3 +422,17 @@ fanout limit of 8. The layout stage has release 1.0's routed database take
 on that netlist with every kept cell locked, fills and routes it. Release
 1.1 has its own sign-off configuration, with the same limits and a frozen
 table against release 1.0's routed layout.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 140 MHz grade, release 1.1's block closed again with
+``core_clk`` at 7.142 ns as a second product beside the 120 MHz block. It has
+release 1.1's function, ports and formats, and release 1.0's outline, pins
+and pin order. The arctangent takes one CORDIC iteration per stage, which
+moves the block end to tick 2N + 44, and the lanes form their products in
+carry-save form without a change of latency. The floorplan keeps release
+1.0's SRAM rows and columns with a taller middle band, and the layout is
+finished by a timing ECO on the routed database. The grade's clocks, budgets,
+latencies, floorplan and SRAM clock advance are given in the 140 MHz grade
+document, and the grade has its own sign-off configuration, ``hdm-140``.

@@ -228,6 +228,71 @@ The ECO stage's list of removed and moved cells (``flow/eco_except.py``)
 failed when one cell of the replaced cones was left out of the netlist
 report.
 
+The 140 MHz grade
+-----------------
+
+The grade has release 1.1's function, so it is verified with release 1.1's
+testbench, model and vectors, unchanged, with ``core_clk`` at 7.142 ns
+(``+period_ns=7.142`` on every run). All twelve runs pass on the grade's RTL
+and, in sign-off, on its synthesized and routed netlists. The directed
+``arctan`` run passes on the RTL, as sign-off's extra bench, and on the routed
+netlist (``make grade-arctan-gates``). The workload run measures 2,093 block cycles against
+release 1.1's 2,087 at the same period, the six cycles being the
+arctangent's added stages. Both backpressure runs give the unstalled output.
+
+Sign-off measured on the grade (run G4): 100% of lines and branches, 93.3%
+of the mutants caught over all logic and 95.0% in control logic. Two of the
+three survivors are release 1.0's, in ``hdm_async_fifo.sv`` (``read_gray``
+never reset) and ``hdm_framer.sv`` (``response_beat != 2'd0`` stuck at 0 in
+``select_response``). The grade uses both files unchanged, so the proofs of
+``make formal`` on release 1.0's files stand for it. The third is release
+1.1's, bit 0 of the shifted sum stuck at 0 in the arctangent's narrowing,
+which the grade keeps. ``make grade-formal`` proves the grade's arctangent
+and this mutant equal at every output as ``make eco-formal`` does for release
+1.1 (k-induction, depth 3, 17 s). Release 1.1's control, bit 5 of the
+shifted sum stuck at 0, reaches the outputs only after the grade's six more
+stages: the SMT engine had searched 46 steps without a counterexample after
+15 minutes, and the bit-level engine returned nothing in 15 minutes. The
+grade's control is therefore a change at the arctangent's last stage, the
+step less one, which gives a counterexample on ``step_value`` at step 21 in
+6 s. It shows that the miter and its reset rule see a difference at the
+outputs, not that a change in the narrowing reaches them.
+Runs G2 and G3, on the same RTL, reported only the first two survivors.
+
+Own checks of the grade, run by ``make signoff`` after its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+   * - the mixer and filter products equal release 1.1's for every pair of
+       operands (2\ :sup:`29` and 2\ :sup:`30` results)
+     - ``grade-products``
+   * - the block-end assertion fires once the block ends one tick early
+     - ``grade-block-end``
+   * - every cell between a functional port and its registers has an edge of
+       at most 0.5 ns at the slow corner, and every port path meets its
+       budget, with sign-off's parasitics
+     - ``grade-port-paths``
+   * - scan shift through every chain, reset release, layout figures with the
+       SRAM clock advance held to 1.0 to 1.5 ns at the slow corner, and
+       TopMetal2, as for release 1.0
+     - ``grade-scan-sim``, ``grade-reset-sim``, ``grade-layout-figures``,
+       ``grade-tm2-check``
+   * - the directed arctangent case on the routed netlist
+     - ``grade-arctan-gates``
+   * - stall paths, worst paths of every clock, mode and corner, and leakage
+     - ``grade-timing-paths``
+
+Each of the new checks was seen to fail on a bad input. The product
+comparison fails with one constant of the grade's rounding row changed
+(227,019,540 of 536,870,912 mixer results differ, or 452,724,826 filter
+results with the filter's), the block-end check is itself the failing case,
+and the port-path check failed on four ports of the grade's routed layout
+before its timing ECO. The hand-off check of the grade's abstract fails on a
+pin moved by three tracks (``make grade-handoff-damage``).
+
 Known gaps
 ----------
 
