@@ -151,3 +151,73 @@ failing paths, the diagnosis and the fix of each run.
      - 0
      - 771,488
      - ``release-1.1.rst``; same layouts as S5 and E2, routed DEFs identical
+   * - T1
+     - aede1fa
+     - the 140 MHz grade's trial: release 1.1's RTL at 7.142 ns, placed, then
+       through the clock tree and routing
+     - -0.189 placed (SRAM reads, ideal clocks); +0.179 routed
+     - +3.026 placed
+     - -95.8 placed; 0 routed
+     - +0.085 (fast, routed)
+     - 0
+     - 0
+     - 775,885
+     - ``grade-trial.rst``
+   * - L1 to L3, F1 to F11
+     - working tree before 7bfca28
+     - the grade's RTL changes and floorplan settings, judged at placement,
+       global route and the router's extraction
+     - -0.475 to +0.222 routed
+     - not read
+     - not read
+     - not read
+     - 0 to 13 edges
+     - not routed in detail where overflowed
+     - not read
+     - ``grade-closing.rst``
+   * - G1
+     - 97b2db5
+     - the grade's first full sign-off, FAIL in slack (stopped before DRC)
+     - -0.281
+     - not read
+     - -0.735
+     - +0.056 (fast, router's extraction)
+     - 0
+     - 0 router violations
+     - 814,630
+     - ``grade-closing.rst``
+   * - G2
+     - deb586d
+     - the grade with its timing ECO, full sign-off, PASS
+     - +0.111
+     - not read
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 817,300
+     - ``grade-closing.rst``
+   * - G3
+     - 50c9921
+     - port buffers held and port paths strengthened, full sign-off, PASS
+     - +0.131
+     - not read
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 827,290
+     - ``grade-closing.rst``
+   * - G4
+     - 35def7e
+     - the stall's cone strengthened too; closing sign-off with the frozen
+       table, PASS, recorded
+     - +0.119
+     - +2.985
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 827,337
+     - ``grade-closing.rst``, ``signoff-140.txt``, ``grade-paths.rst``,
+       ``grade-stall.rst``

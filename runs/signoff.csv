@@ -27,3 +27,17 @@ hdm-1.1,setup_slack_ns,0.194371
 hdm-1.1,synth_cells,37097
 hdm-1.1,timed_endpoints,38814
 hdm-1.1,wire_length_um,2.7503e+06
+hdm-140,bench_block_cycles,2093
+hdm-140,cell_area_um2,827337
+hdm-140,core_area_um2,3.64796e+06
+hdm-140,die_area_um2,3.73368e+06
+hdm-140,excepted_endpoints,12146
+hdm-140,exceptions,16
+hdm-140,hold_slack_ns,0.098685
+hdm-140,max_delays_ns,32.142
+hdm-140,period_ns,7.142
+hdm-140,power_mw,87.9292
+hdm-140,setup_slack_ns,0.1194
+hdm-140,synth_cells,38754
+hdm-140,timed_endpoints,41970
+hdm-140,wire_length_um,3.06111e+06
