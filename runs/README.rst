@@ -221,3 +221,17 @@ failing paths, the diagnosis and the fix of each run.
      - 827,337
      - ``grade-closing.rst``, ``signoff-140.txt``, ``grade-paths.rst``,
        ``grade-stall.rst``
+   * - Release 1.2
+     - afd36ab
+     - ``make signoff`` (all three configurations), the hand-off builds and
+       ``signoff run --release`` on all three from a clean checkout, all
+       PASS, nothing open
+     - +0.119
+     - +2.985
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 827,337
+     - ``release-1.2.rst``; same layouts as S5, E2 and G4, routed DEFs
+       identical
