@@ -300,6 +300,16 @@ Known gaps
   the reset rule and the clocks' ratio (see above), not at the top.
 - A second state write of a position with the phase slot masked changes
   nothing at the ports. Only the state store's assertion catches it.
+- The grade's arctangent control is a change at the last stage. Whether a
+  change in the narrowing reaches the grade's outputs under the proof's
+  reset rule was not decided: the search gave no answer in 15 minutes on
+  either engine. The grade's arithmetic is release 1.1's, whose control
+  reaches them.
+- The block-end assertion is checked in simulation only, on the bench's
+  runs, and it is left out of synthesis and of the gate-level runs.
+- The grade's lane product comparison treats each lane's stages as one
+  chain of logic. Whether the stages line up with the rest of the pipeline
+  is left to the bench.
 - The simulations have no synchronizer delay, so a fault that needs a
   metastable first stage (an asynchronous clear instead of a synchronized
   one) cannot show. The crossings check judges structure only.
