@@ -35,3 +35,7 @@ TIMER = $(LAYOUT)
 # Netlist change of the ECO stage: a script sourced by flow/eco.tcl that has
 # the routed database take on the ECO netlist
 export ECO_TAKE_ON := tools/eco_take_on.tcl
+
+# Simulator option that writes a VCD of the whole design, for the power
+# breakdown's activity
+SIMULATE_DUMP = -vcd
