@@ -96,7 +96,7 @@ runs/routed.png: build/stamps/routed-picture.sha256
 .PHONY: ci model-test cases bench mutants equivalence early floorplan-check eco-bench eco-mutants
 
 ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants \
-		grade-formal grade-products grade-early grade-equivalence
+		grade-formal grade-products grade-early grade-equivalence power-bench power-mutants
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -230,8 +230,8 @@ sram-cones:
 # OPEN leaves every miss on the pending list, FAIL and ERROR stop make.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-140
 
-signoff: signoff-1.0 signoff-1.1 signoff-140
-	@echo "signoff: releases 1.0, 1.1 and the 140 MHz grade passed"
+signoff: signoff-1.0 signoff-1.1 signoff-140 signoff-1.3
+	@echo "signoff: releases 1.0, 1.1, 1.2 (the 140 MHz grade) and 1.3 passed"
 
 signoff-1.0: build/flow/hdm.gds
 	@mkdir -p build/signoff
@@ -861,3 +861,323 @@ grade-sram-sides:
 .PHONY: grade-formal
 grade-formal: build/grade/src.done
 	python3 -u scripts/formal_mutants.py --release 1.2 --out build/grade/formal 2>&1 | tee build/grade/formal.log
+
+# Release 1.3, the power-recovered 120 MHz block
+# Release 1.3's RTL is release 1.1's with the files of power/rtl put in their
+# place, in build/power/src. Its testbench, model and vectors are release
+# 1.1's. The flow runs with the settings of flow/hdm-1.3.tcl at 8.333 ns, in
+# release 1.0's outline with its pins, and writes into build/power. A recovery
+# stage on the routed database gives back the cells that repair grew where
+# the slack allows, before the timing ECO. POWER_DIR=build/power/trial takes
+# every stage and check below to the trial, which builds release 1.1's RTL
+# unchanged, with stamps of its own.
+.PHONY: power-source power-synth power-floorplan power-place power-cts power-route power-recover power-eco \
+	power-gds power-trial
+
+POWER_DIR ?= build/power
+POWER_TRIAL := build/power/trial
+POWER_NAME := $(subst /,-,$(patsubst build/%,%,$(POWER_DIR)))
+POWER_STAMPS := build/stamps/$(POWER_NAME)
+POWER_SRC := build/power/src
+POWER_FILES := $(sort $(wildcard power/rtl/*.sv))
+POWER_RTL := $(patsubst rtl/%,$(POWER_SRC)/rtl/%,$(RTL))
+POWER_SDC := constraints/hdm_func.sdc
+POWER_SETTINGS := flow/hdm-1.3.tcl
+POWER_LAYOUT = POWER_DIR=$(POWER_DIR) FLOW_SETTINGS=$(POWER_SETTINGS) $(LAYOUT)
+POWER_NETLIST := $(POWER_DIR)/synth/hdm.v
+POWER_FLOW := $(POWER_DIR)/flow
+POWER_RECOVER := $(POWER_DIR)/recover
+POWER_FINAL := $(POWER_DIR)/eco
+
+# RTL and design of the trial or of release 1.3
+ifeq ($(POWER_DIR),$(POWER_TRIAL))
+POWER_INPUT := $(ECO_RTL)
+POWER_INPUT_DONE := build/eco/src.done
+POWER_DESIGN := eco/design.json
+else
+POWER_INPUT := $(POWER_RTL)
+POWER_INPUT_DONE := build/power/src.done
+POWER_DESIGN := power/design.json
+endif
+
+power-source: build/power/src.done
+power-synth: $(POWER_NETLIST)
+power-floorplan: $(POWER_FLOW)/floorplan.def
+power-place: $(POWER_FLOW)/place.def
+power-cts: $(POWER_FLOW)/cts.def
+power-route: $(POWER_FLOW)/route.def
+power-recover: $(POWER_RECOVER)/route.def
+power-eco: $(POWER_FINAL)/route.def
+power-gds: $(POWER_FINAL)/hdm.gds
+
+build/stamps/power-source.sha256: build/eco/src.done $(ECO_RTL) $(POWER_FILES) FORCE
+	$(stamp)
+
+# Copy release 1.1's RTL and put the files of power/rtl in their place
+# A file that release 1.1 does not have would be left out of synthesis, so
+# it stops the copy.
+build/power/src.done: build/stamps/power-source.sha256
+	rm -rf $(POWER_SRC) $@
+	mkdir -p $(POWER_SRC)/rtl
+	cp $(ECO_RTL) $(POWER_SRC)/rtl/
+	for file in $(POWER_FILES); do \
+		if [ ! -f $(ECO_SRC)/rtl/$$(basename $$file) ]; then \
+			echo "power: $$file replaces no file of release 1.1"; exit 1; \
+		fi; \
+		cp $$file $(POWER_SRC)/rtl/; \
+	done
+	touch $@
+
+$(POWER_RTL): build/power/src.done ;
+
+$(POWER_STAMPS)-synth.sha256: $(POWER_INPUT_DONE) $(POWER_INPUT) $(POWER_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(POWER_STAMPS)-floorplan.sha256: $(POWER_NETLIST) $(POWER_SDC) flow/config.tcl $(POWER_SETTINGS) flow/setup.tcl \
+		flow/floorplan.tcl flow/scan.tcl flow/pins_kept.tcl build/flow/route.def flow/pdn.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(POWER_STAMPS)-place.sha256: $(POWER_FLOW)/floorplan.def $(POWER_SDC) flow/config.tcl $(POWER_SETTINGS) \
+		flow/setup.tcl flow/scan.tcl flow/place.tcl flow/checks.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(POWER_STAMPS)-cts.sha256: $(POWER_FLOW)/place.def $(POWER_SDC) flow/config.tcl $(POWER_SETTINGS) \
+		flow/corners.tcl flow/cts.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(POWER_STAMPS)-route.sha256: $(POWER_FLOW)/cts.def $(POWER_SDC) flow/config.tcl $(POWER_SETTINGS) \
+		flow/corners.tcl flow/route.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(POWER_STAMPS)-recover.sha256: $(POWER_FLOW)/route.def $(POWER_SDC) flow/config.tcl $(POWER_SETTINGS) \
+		flow/route_recover.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(POWER_STAMPS)-eco.sha256: $(POWER_RECOVER)/route.def $(POWER_SDC) flow/config.tcl $(POWER_SETTINGS) \
+		flow/route_eco.tcl scripts/port_cone.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(POWER_STAMPS)-gds.sha256: $(POWER_FINAL)/route.def flow/gds.py FORCE
+	$(stamp)
+
+$(POWER_NETLIST): $(POWER_STAMPS)-synth.sha256
+	@mkdir -p $(@D)
+	SYNTH_SDC=$(POWER_SDC) $(SYNTHESIZE) $@ $(THREADS) $(POWER_INPUT) 2>&1 | tee $(@D)/synth.log
+
+$(POWER_FLOW)/floorplan.def: $(POWER_STAMPS)-floorplan.sha256
+	@mkdir -p $(@D)
+	$(POWER_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(POWER_FLOW)/floorplan.log
+
+$(POWER_FLOW)/place.def: $(POWER_STAMPS)-place.sha256
+	$(POWER_LAYOUT) flow/place.tcl 2>&1 | tee $(POWER_FLOW)/place.log
+
+$(POWER_FLOW)/cts.def: $(POWER_STAMPS)-cts.sha256
+	$(POWER_LAYOUT) flow/cts.tcl 2>&1 | tee $(POWER_FLOW)/cts.log
+
+$(POWER_FLOW)/route.def: $(POWER_STAMPS)-route.sha256
+	$(POWER_LAYOUT) flow/route.tcl 2>&1 | tee $(POWER_FLOW)/route.log
+
+# Recover power on the routed database
+$(POWER_RECOVER)/route.def: $(POWER_STAMPS)-recover.sha256
+	@mkdir -p $(@D)
+	$(POWER_LAYOUT) flow/route_recover.tcl 2>&1 | tee $(POWER_RECOVER)/route_recover.log
+
+# Fix the last timing misses on the recovered database
+$(POWER_FINAL)/route.def: $(POWER_STAMPS)-eco.sha256
+	@mkdir -p $(@D)
+	$(POWER_LAYOUT) flow/route_eco.tcl 2>&1 | tee $(POWER_FINAL)/route_eco.log
+
+$(POWER_FINAL)/hdm.gds: $(POWER_STAMPS)-gds.sha256
+	python3 flow/gds.py $(POWER_FINAL)/route.def $@ 2>&1 | tee $(POWER_FINAL)/gds.log
+
+# Trial of release 1.1's RTL
+# Synthesis and placement at 8.333 ns with release 1.3's settings, then the
+# worst placed path into each unit, the clock tree and routing. Recovery, the
+# timing ECO and the GDS follow with POWER_DIR=build/power/trial.
+power-trial: build/eco/src.done
+	$(MAKE) power-place POWER_DIR=$(POWER_TRIAL)
+	POWER_DIR=$(POWER_TRIAL) UNIT_PATHS=$(POWER_TRIAL)/paths_by_unit.txt FLOW_SETTINGS=$(POWER_SETTINGS) \
+		$(LAYOUT) scripts/unit_paths.tcl 2>&1 | tee $(POWER_TRIAL)/unit_paths.log
+	$(MAKE) power-route POWER_DIR=$(POWER_TRIAL)
+
+# Checks of release 1.3
+.PHONY: power-bench power-mutants power-early power-equivalence
+
+# Each run writes into build/signoff/hdm-1.3 with the check's name behind it,
+# hdm-1.3-bench for power-bench and hdm-1.3-trial-bench for the trial's.
+POWER_SIGNOFF = signoff run signoff/hdm-1.3.toml -D build=$(POWER_DIR) -D design=$(POWER_DESIGN) -j $(THREADS)
+POWER_SIGNOFF_OUT := build/signoff/hdm-1.3$(patsubst power%,%,$(POWER_NAME))
+
+define power_signoff_run
+@mkdir -p build/signoff
+$(POWER_SIGNOFF) $(SIGNOFF_ARGS) --out $(POWER_SIGNOFF_OUT)-$(@:power-%=%) 2>&1 | tee $(POWER_SIGNOFF_OUT)-$(@:power-%=%).log
+@grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\) ' $(POWER_SIGNOFF_OUT)-$(@:power-%=%).log || { echo "$@: no passing verdict"; exit 1; }
+endef
+
+power-bench: SIGNOFF_ARGS = --only lock,design,bench,coverage
+power-mutants: SIGNOFF_ARGS = --only mutants
+power-early: SIGNOFF_ARGS = --early $(POWER_FLOW)/place.def
+
+power-bench power-mutants: $(POWER_INPUT_DONE)
+	$(power_signoff_run)
+
+power-early: $(POWER_FLOW)/place.def
+	$(power_signoff_run)
+
+power-equivalence: $(POWER_FLOW)/place.def
+	$(EQUIVALENCE) $(POWER_NETLIST) $(POWER_FLOW)/place.v $(POWER_DIR)/equivalence $(POWER_INPUT) 2>&1 \
+		| tee $(POWER_DIR)/equivalence.log
+
+# Sign-off of release 1.3
+# The frozen table compares the pins with release 1.0's routed DEF.
+.PHONY: signoff-1.3
+
+signoff-1.3: $(POWER_FINAL)/hdm.gds build/flow/route.def
+	@mkdir -p build/signoff
+	$(POWER_SIGNOFF) --out $(POWER_SIGNOFF_OUT) 2>&1 | tee $(POWER_SIGNOFF_OUT).log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' $(POWER_SIGNOFF_OUT).log || { echo "signoff: no passing verdict"; exit 1; }
+	$(MAKE) power-checks POWER_DIR=$(POWER_DIR)
+
+# Own checks of release 1.3
+# They judge the layout as last built and the parasitics of its last full
+# sign-off run.
+.PHONY: power-checks power-scan-sim power-reset-sim power-layout-figures power-tm2-check power-arctan-gates \
+	power-timing-paths power-port-paths power-sram-sides power-clock-gates
+
+POWER_OWN := build/own/$(subst -,/,$(POWER_NAME))
+POWER_PARASITICS ?= $(POWER_SIGNOFF_OUT)/parasitics
+
+power-checks: power-scan-sim power-reset-sim power-layout-figures power-tm2-check power-arctan-gates \
+		power-timing-paths power-port-paths power-sram-sides power-clock-gates
+	@echo "power-checks: $(words $^) passed, 0 failed"
+
+power-scan-sim:
+	@mkdir -p $(POWER_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --netlist $(POWER_FINAL)/route.v \
+		--out $(POWER_OWN)/scan_sim 2>&1 | tee $(POWER_OWN)/scan_sim.log
+
+power-reset-sim: $(POWER_INPUT_DONE)
+	@mkdir -p $(POWER_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --rtl $(POWER_INPUT) --netlist $(POWER_FINAL)/route.v \
+		--out $(POWER_OWN)/reset_sim 2>&1 | tee $(POWER_OWN)/reset_sim.log
+
+# The SRAM clocks must lead their interface registers by release 1.0's 0.7
+# to 1.2 ns at the slow corner
+power-layout-figures:
+	@mkdir -p $(POWER_OWN)
+	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db $(POWER_FINAL)/route.odb \
+		--spef $(POWER_FINAL)/route.spef --constraints constraints/hdm --advance 0.7 1.2 \
+		--out $(POWER_OWN)/layout_figures 2>&1 | tee $(POWER_OWN)/layout_figures.log
+
+power-tm2-check:
+	@mkdir -p $(POWER_OWN)
+	python3 -u scripts/check_tm2.py $(POWER_FINAL)/hdm.gds --markers $(POWER_OWN)/tm2_check.lyrdb 2>&1 \
+		| tee $(POWER_OWN)/tm2_check.log
+
+# Run the directed arctangent case on the routed netlist
+power-arctan-gates:
+	@mkdir -p $(POWER_OWN)
+	$(SIMULATE) -DFUNCTIONAL -nospecify --top hdm_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_FINAL)/route.v \
+		$(ECO_SRC)/tb/hdm_stream_checker.sv $(ECO_SRC)/tb/hdm_tb.sv +test=arctan +period_ns=8.333 2>&1 \
+		| tee $(POWER_OWN)/arctan_gates.log
+	@grep -q '^BENCH PASS' $(POWER_OWN)/arctan_gates.log || { echo "power-arctan-gates: no BENCH PASS"; exit 1; }
+
+power-timing-paths:
+	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def $(POWER_FINAL)/route.def \
+		--parasitics $(POWER_PARASITICS) --constraints constraints/hdm --out $(POWER_OWN)/timing_paths \
+		--target power-timing-paths
+
+# Hold every cell between a functional port and its registers to an edge of
+# 0.5 ns at the slow corner, with the sign-off parasitics
+power-port-paths:
+	@mkdir -p $(POWER_OWN)
+	PORTS_DB=$(POWER_FINAL)/route.odb PORTS_SDC=$(POWER_SDC) \
+		PORTS_SPEF=$(POWER_PARASITICS)/slow_1p08V_125C.spef PORTS_SLEW_NS=0.5 \
+		PORTS_OUT=$(POWER_OWN)/port_paths.txt $(LAYOUT) scripts/port_paths.tcl 2>&1 \
+		| tee $(POWER_OWN)/port_paths.log
+
+# Worst SRAM read and input paths at both corners, with the sign-off
+# parasitics, which the SRAM clock advance trades against each other
+power-sram-sides:
+	@mkdir -p $(POWER_OWN)
+	for view in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		SIDES_CORNER=$${view%:*} SIDES_DB=$(POWER_FINAL)/route.odb SIDES_SDC=$(POWER_SDC) \
+			SIDES_SPEF=$(POWER_PARASITICS)/$${view#*:}.spef SIDES_OUT=$(POWER_OWN)/sram_sides_$${view%:*}.txt \
+			$(LAYOUT) scripts/sram_sides.tcl 2>&1 | tee $(POWER_OWN)/sram_sides_$${view%:*}.log || exit 1; \
+	done
+
+# Clock trees and clock gates of the routed layout
+# Sinks, insertion delay and skew of every clock and of every gate's output,
+# each gate's distance from its sinks, and the SRAM clock advance, at both
+# corners with the layout's own extraction.
+power-clock-gates:
+	@mkdir -p $(POWER_OWN)
+	LAYOUT="$(LAYOUT)" python3 -u scripts/clock_gates.py --db $(POWER_FINAL)/route.odb \
+		--spef $(POWER_FINAL)/route.spef --constraints constraints/hdm --out $(POWER_OWN)/clock_gates 2>&1 \
+		| tee $(POWER_OWN)/clock_gates.log
+
+# Hand-off views of release 1.3
+# Built and checked as the grade's, from release 1.3's layout and its last
+# full sign-off run. The pin order must equal release 1.0's byte for byte, and
+# the abstract must equal it but for the pins' antenna figures.
+.PHONY: power-handoff power-handoff-damage
+
+POWER_HANDOFF := $(POWER_DIR)/handoff
+POWER_HANDOFF_SIGNOFF ?= $(POWER_SIGNOFF_OUT)
+POWER_VIEWS = HANDOFF_FROM=$(POWER_FINAL) HANDOFF_OUT=$(POWER_HANDOFF) HANDOFF_CONSTRAINTS=constraints/hdm
+
+power-handoff: HANDOFF_DIR := $(POWER_HANDOFF)
+power-handoff: $(POWER_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	$(handoff_check)
+	python3 -u scripts/check_lef.py --lef $(POWER_HANDOFF)/hdm.lef --def $(POWER_FINAL)/route.def \
+		--pin-order $(POWER_HANDOFF)/hdm_pin_order.txt --same-as build/handoff/hdm.lef \
+		--same-order-as build/handoff/hdm_pin_order.txt 2>&1 | tee $(POWER_FINAL)/handoff_lef_check.log
+	python3 -u scripts/check_liberty.py --views $(POWER_HANDOFF) --out $(POWER_DIR)/handoff_check \
+		--signoff $(POWER_HANDOFF_SIGNOFF) --def $(POWER_FINAL)/route.def --constraints constraints/hdm \
+		--sta "$(TIMER)" 2>&1 | tee $(POWER_FINAL)/handoff_liberty_check.log
+	@echo "power-handoff: PASS"
+
+# Damage copies of the views, a moved pin among them, and see every check
+# fail on them
+power-handoff-damage: $(POWER_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	python3 -u scripts/damage_views.py $(POWER_DIR)/handoff_damage/lef --lef $(POWER_HANDOFF)/hdm.lef \
+		--pin-order $(POWER_HANDOFF)/hdm_pin_order.txt --def $(POWER_FINAL)/route.def \
+		--same-as build/handoff/hdm.lef --same-order-as build/handoff/hdm_pin_order.txt 2>&1 \
+		| tee $(POWER_FINAL)/handoff_damage_lef.log
+	python3 -u scripts/damage_liberty.py --views $(POWER_HANDOFF) --out $(POWER_DIR)/handoff_damage/liberty -- \
+		--signoff $(POWER_HANDOFF_SIGNOFF) --def $(POWER_FINAL)/route.def --constraints constraints/hdm \
+		--sta "$(TIMER)" 2>&1 | tee $(POWER_FINAL)/handoff_damage_liberty.log
+
+$(POWER_STAMPS)-handoff.sha256: $(POWER_FINAL)/hdm.gds $(POWER_FINAL)/route.def constraints/hdm_func.sdc \
+		constraints/hdm_shift.sdc flow/handoff.tcl scripts/pin_order.py scripts/lef_antenna.tcl \
+		tools/tools.mk FORCE
+	$(stamp)
+
+$(POWER_HANDOFF)/hdm.lef: $(POWER_STAMPS)-handoff.sha256
+	rm -rf $(POWER_HANDOFF)
+	mkdir -p $(POWER_HANDOFF)
+	cp $(POWER_FINAL)/hdm.gds $(POWER_HANDOFF)/hdm.gds
+	cp $(POWER_FINAL)/route.v $(POWER_HANDOFF)/hdm.v
+	$(POWER_VIEWS) HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl 2>&1 | tee $(POWER_FINAL)/handoff_extract.log
+	for view in slow:func fast:func slow:shift fast:shift; do \
+		$(POWER_VIEWS) HANDOFF_CORNER=$${view%:*} HANDOFF_MODE=$${view#*:} $(LAYOUT) flow/handoff.tcl 2>&1 \
+			| tee $(POWER_FINAL)/handoff_$${view#*:}_$${view%:*}.log || exit 1; \
+	done
+	HANDOFF_ODB=$(POWER_FINAL)/route.odb HANDOFF_LEF=$(POWER_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
+		2>&1 | tee $(POWER_FINAL)/handoff_antenna.log
+	python3 scripts/pin_order.py $(POWER_FINAL)/route.def $(POWER_HANDOFF)/hdm_pin_order.txt
+
+# Picture of release 1.3's routed layout
+# It is always drawn from build/power, never from a trial.
+.PHONY: power-picture
+power-picture: runs/power.png
+
+build/stamps/power-picture.sha256: build/power/eco/route.def flow/route_picture.tcl $(POWER_SETTINGS) \
+		tools/tools.mk FORCE
+	$(stamp)
+
+runs/power.png: build/stamps/power-picture.sha256
+	POWER_DIR=build/power FLOW_SETTINGS=$(POWER_SETTINGS) $(PICTURE) flow/route_picture.tcl 2>&1 \
+		| tee build/power/eco/route_picture.log
+	convert build/power/eco/routed.png -colors 32 -set comment "make power-picture, from build/power/eco/route.def" \
+		PNG8:$@

@@ -14,8 +14,11 @@ read_liberty -corner slow $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_1
 read_liberty -corner fast $cells/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-# Read the routed database
-read_db $flow_dir/route.odb
+# Read the routed database, or the one that the configuration names
+if {![info exists eco_start]} {
+    set eco_start $flow_dir/route.odb
+}
+read_db $eco_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 hold_port_buffers
