@@ -131,6 +131,33 @@ def trace_chains(instances):
     return chains, ""
 
 
+# Check that every clock gate opens in shift
+# A gate's test enable must come from the scan_en port through buffers, or
+# pairs of inverters that repair put in, so that each gate is open while the
+# chains shift.
+def gates_off_scan_enable(instances):
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin_name in ("X", "Y", "Q", "GCLK"):
+            if pin_name in pins:
+                drivers[pins[pin_name]] = (name, cell)
+    gates = 0
+    wrong = []
+    for name, (cell, pins) in instances.items():
+        if not re.match(r"sg13g2_s?lgcp_\d+$", cell):
+            continue
+        gates += 1
+        net = pins.get("SCE", "")
+        inverted = False
+        while net in drivers and re.match(r"sg13g2_(buf|dlygate|inv)\w*$", drivers[net][1]):
+            if drivers[net][1].startswith("sg13g2_inv"):
+                inverted = not inverted
+            net = instances[drivers[net][0]][1].get("A", "")
+        if net != "scan_en" or inverted:
+            wrong.append(f"{name} ({net or 'unconnected'}{', inverted' if inverted else ''})")
+    return gates, wrong
+
+
 # Pattern of one chain, two 0011 flushes and then pseudo-random bits
 def make_pattern(chain):
     draw = random.Random(1000 + chain)
@@ -142,6 +169,11 @@ def make_pattern(chain):
 # Write a testbench that shifts every chain at once
 def write_testbench(path, top, ports, chains):
     lengths = [len(flops) for flops, _ in chains]
+    gates, wrong = gates_off_scan_enable(instances)
+    if wrong:
+        fail(f"{len(wrong)} of {gates} clock gates take their test enable from elsewhere than scan_en: "
+             + ", ".join(wrong[:5]))
+    print(f"scan sim: all {gates} clock gates take their test enable from scan_en")
     cycles = max(lengths) + PATTERN_BITS
     patterns = []
     for chain in range(CHAINS):
