@@ -1181,3 +1181,42 @@ runs/power.png: build/stamps/power-picture.sha256
 		| tee build/power/eco/route_picture.log
 	convert build/power/eco/routed.png -colors 32 -set comment "make power-picture, from build/power/eco/route.def" \
 		PNG8:$@
+
+# Power breakdowns
+# Release 1.1's layout with the parasitics of its sign-off run, and release
+# 1.3's final layout with those of its own, each at the workload and the
+# typical corner, by unit, kind, register bank and SRAM.
+.PHONY: power-breakdown power-closing-breakdown
+
+ECO_PARASITICS ?= build/signoff/hdm-1.1/parasitics
+
+power-breakdown: build/eco/src.done
+	@mkdir -p build/breakdown
+	SIMULATE="$(SIMULATE)" SIMULATE_DUMP="$(SIMULATE_DUMP)" python3 -u scripts/power_breakdown.py run \
+		--netlist build/eco/flow/route.v --bench $(ECO_SRC)/tb --def build/eco/flow/route.def \
+		--spef $(ECO_PARASITICS)/typ_1p20V_25C.spef --signoff build/signoff/hdm-1.1 \
+		--label "release 1.1, layout of run E2" --out build/breakdown/e2 2>&1 | tee build/breakdown/e2.log
+
+power-closing-breakdown: build/eco/src.done
+	@mkdir -p build/breakdown
+	SIMULATE="$(SIMULATE)" SIMULATE_DUMP="$(SIMULATE_DUMP)" python3 -u scripts/power_breakdown.py run \
+		--netlist $(POWER_FINAL)/route.v --bench $(ECO_SRC)/tb --def $(POWER_FINAL)/route.def \
+		--spef $(POWER_PARASITICS)/typ_1p20V_25C.spef --signoff $(POWER_SIGNOFF_OUT) \
+		--label "release 1.3, closing layout" --out build/breakdown/closing 2>&1 | tee build/breakdown/closing.log
+
+# Power of each clock-gating measure at placement
+# Each step takes release 1.1's RTL with the files of the measures up to it
+# from power/rtl, through synthesis, placement and the clock tree with
+# release 1.3's settings, and computes the power there with the workload's
+# activity. The steps run side by side with make -j.
+POWER_MEASURE_STEPS := 0 1 2 3 4 5 6
+.PHONY: power-measures $(addprefix power-measure-,$(POWER_MEASURE_STEPS))
+
+power-measures: $(addprefix power-measure-,$(POWER_MEASURE_STEPS))
+	python3 -u scripts/power_measures.py --out build/power/measures 2>&1 | tee build/power/measures/measures.log
+
+$(addprefix power-measure-,$(POWER_MEASURE_STEPS)): power-measure-%: build/eco/src.done build/flow/route.def
+	@mkdir -p build/power/measures
+	SYNTHESIZE="$(SYNTHESIZE)" LAYOUT="$(LAYOUT)" THREADS=$(THREADS) SIMULATE="$(SIMULATE)" \
+		SIMULATE_DUMP="$(SIMULATE_DUMP)" python3 -u scripts/power_measures.py --step $* --out build/power/measures \
+		2>&1 | tee build/power/measures/step-$*.log
