@@ -6,7 +6,8 @@ concrete cases through it: ordinary operation, limits, errors and mode
 changes, and timing budgets. A second reading of the plan added cases C1 to
 C5. The plan of release 1.1, the normalized arctangent input made as a
 functional ECO, was reviewed in the same way and added cases E1 to E3, and
-the plan of the 140 MHz grade added cases G1 to G4. Each
+the plan of the 140 MHz grade added cases G1 to G4, and the plan of release
+1.3, the power-recovered block, added cases P1 to P4. Each
 row gives the failing case, its severity, the fix that is now in the
 specification, and the testbench run (``+test=NAME``) or flow run that covers
 it.
@@ -222,3 +223,48 @@ it.
        grade, which the project's copy narrows. No ``signoff/pending`` stands
        beside it.
      - ``signoff lock``
+   * - P1
+     - Three of the plan's five measures could not move the power figure: the
+       SRAMs are already enabled only in their access cycles, the idle time
+       is already clock-stopped by the stall, and the core reset toggles
+       once. The plan ranked the SRAMs first.
+     - serious
+     - The power is to come from the clock pins of registers that hold, and
+       the breakdown of release 1.1's layout sizes every measure before any
+       layout. Each measure's gain is measured in the same figure.
+     - ``make power-breakdown`` (``runs/power-trial.rst``: 23.9 mW in
+       register clock pins, 16 to 25 mW within reach of clock gating) and
+       ``make power-measures`` (each measure's gain at placement,
+       ``runs/power-closing.rst``)
+   * - P2
+     - A bank gated below a processing region's stall gate would lose a
+       configuration header or status snapshot taken while the processing
+       side is idle, and the trace write data with it.
+     - serious
+     - Gates sit below a stall gate only in processing regions. The ingest's
+       banks are gated from the ungated ``core_clk``, the FIFO's words from
+       ``core_clk`` and the output register from ``fabric_clk``. Every
+       processing-side ``A_MEN`` is still cleared by its stall copy.
+     - the ``workload`` run, whose first packet is a configuration write
+       accepted while the processing side is idle, ``config``, ``stale`` and
+       both ``backpressure`` runs on release 1.3's RTL and, in sign-off, on
+       its synthesized and routed netlists
+   * - P3
+     - Spare flops without scan fail the flow's check of unclocked registers,
+       or are swapped for scan flops, or break the chains, and contradict full
+       scan and the rule that every cell serves the function.
+     - serious
+     - Release 1.3 carries no spare cells. A later change is an ECO with new
+       cells.
+     - sign-off's cell and structure checks, and ``make power-scan-sim``
+       through all eight chains
+   * - P4
+     - A registered copy of the reset per region would hold ``in_tready`` high
+       after the reset falls, miss a falling edge in the random-start gate
+       simulation without a ``test_mode`` bypass, and pulse its region's
+       reset during shift.
+     - serious
+     - The reset distribution is release 1.1's. It is not a power measure in
+       this release.
+     - the ``core_reset``, ``fabric_reset`` and ``reset_length`` runs,
+       ``make power-reset-sim`` and ``make power-scan-sim``
