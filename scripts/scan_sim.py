@@ -169,11 +169,6 @@ def make_pattern(chain):
 # Write a testbench that shifts every chain at once
 def write_testbench(path, top, ports, chains):
     lengths = [len(flops) for flops, _ in chains]
-    gates, wrong = gates_off_scan_enable(instances)
-    if wrong:
-        fail(f"{len(wrong)} of {gates} clock gates take their test enable from elsewhere than scan_en: "
-             + ", ".join(wrong[:5]))
-    print(f"scan sim: all {gates} clock gates take their test enable from scan_en")
     cycles = max(lengths) + PATTERN_BITS
     patterns = []
     for chain in range(CHAINS):
@@ -303,6 +298,11 @@ def main():
     if any(not flops for flops, _ in chains):
         fail("a chain holds no flop")
     lengths = [len(flops) for flops, _ in chains]
+    gates, wrong = gates_off_scan_enable(instances)
+    if wrong:
+        fail(f"{len(wrong)} of {gates} clock gates take their test enable from elsewhere than scan_en: "
+             + ", ".join(wrong[:5]))
+    print(f"scan sim: all {gates} clock gates take their test enable from scan_en")
 
     # Simulate
     bench = arguments.out / "scan_shift_tb.sv"
