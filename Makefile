@@ -1048,7 +1048,7 @@ POWER_OWN := build/own/$(subst -,/,$(POWER_NAME))
 POWER_PARASITICS ?= $(POWER_SIGNOFF_OUT)/parasitics
 
 power-checks: power-scan-sim power-reset-sim power-layout-figures power-tm2-check power-arctan-gates \
-		power-timing-paths power-port-paths power-sram-sides power-clock-gates
+		power-timing-paths power-port-paths power-sram-sides power-clock-gates power-formal
 	@echo "power-checks: $(words $^) passed, 0 failed"
 
 power-scan-sim:
@@ -1115,6 +1115,12 @@ power-clock-gates:
 	LAYOUT="$(LAYOUT)" python3 -u scripts/clock_gates.py --db $(POWER_FINAL)/route.odb \
 		--spef $(POWER_FINAL)/route.spef --constraints constraints/hdm --out $(POWER_OWN)/clock_gates 2>&1 \
 		| tee $(POWER_OWN)/clock_gates.log
+
+# Prove the surviving mutants of release 1.3 unobservable, each beside a
+# control mutant that must be caught
+.PHONY: power-formal
+power-formal: build/power/src.done
+	python3 -u scripts/formal_mutants.py --release 1.3 --out build/power/formal 2>&1 | tee build/power/formal.log
 
 # Hand-off views of release 1.3
 # Built and checked as the grade's, from release 1.3's layout and its last

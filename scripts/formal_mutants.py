@@ -70,6 +70,18 @@ FIFO_READ_BINARY_UNRESET = """\
 FIFO_NEARLY_FULL = "            write_nearly_full <= read_side_in_reset | (used_next >= NEARLY_FULL);\n"
 FIFO_NEARLY_FULL_STUCK = "            write_nearly_full <= 1'b0 | (used_next >= NEARLY_FULL);\n"
 
+FIFO_WORD_WRITE = "        assign word_write = write_enable & ~write_clear & (write_binary[3:0] == 4'(index));\n"
+FIFO_WORD4_WRITE_STUCK = ("        assign word_write = (index == 4 ? 1'b1 : write_enable) & ~write_clear"
+                          " & (write_binary[3:0] == 4'(index));\n")
+FIFO_WORD0_POINTER_STUCK = ("        assign word_write = write_enable & ~write_clear"
+                            " & (index == 0 ? 1'b1 : write_binary[3:0] == 4'(index));\n")
+FIFO_INSTANCE = ("build/power/src/rtl/hdm_framer.sv", "hdm_framer", "fifo")
+
+LANE_PHASE_GATE = "        .enable      (phase_load),\n        .test_enable (scan_en),\n"
+LANE_PHASE_GATE_SCAN_STUCK = "        .enable      (phase_load),\n        .test_enable (1'b1),\n"
+LANE_PHASE_LOAD = "    assign phase_load = stage_valid[5] & (stage_shot[5] == 2'd0);\n"
+LANE_PHASE_LOAD_EARLY = "    assign phase_load = stage_valid[4] & (stage_shot[4] == 2'd0);\n"
+
 FRAMER_SELECT = "    assign select_response = response_left & ((response_beat != 2'd0) | ~frame_open);\n"
 FRAMER_SELECT_BEAT_STUCK = "    assign select_response = response_left & (1'b0 | ~frame_open);\n"
 FRAMER_SELECT_OPEN_STUCK = "    assign select_response = response_left & ((response_beat != 2'd0) | 1'b1);\n"
@@ -159,6 +171,107 @@ RUNS = [
         "module": "hdm_arctan",
         "change": (ARCTAN_STEP, ARCTAN_STEP_OFF_BY_ONE),
     },
+    {
+        "name": "power_fifo_read_gray_reset",
+        "kind": "proof",
+        "release": "1.3",
+        "sby": "formal/power_fifo_read_gray_reset.sby",
+        "source": "build/power/src/rtl/hdm_async_fifo.sv",
+        "module": "hdm_async_fifo",
+        "change": (FIFO_READ_POINTER, FIFO_READ_GRAY_UNRESET),
+    },
+    {
+        "name": "power_fifo_read_binary_reset",
+        "kind": "control",
+        "release": "1.3",
+        "sby": "formal/power_fifo_read_gray_reset.sby",
+        "source": "build/power/src/rtl/hdm_async_fifo.sv",
+        "module": "hdm_async_fifo",
+        "change": (FIFO_READ_POINTER, FIFO_READ_BINARY_UNRESET),
+    },
+    {
+        "name": "power_fifo_nearly_full_reset_term",
+        "kind": "control",
+        "release": "1.3",
+        "sby": "formal/power_fifo_read_gray_reset.sby",
+        "source": "build/power/src/rtl/hdm_async_fifo.sv",
+        "module": "hdm_async_fifo",
+        "change": (FIFO_NEARLY_FULL, FIFO_NEARLY_FULL_STUCK),
+    },
+    {
+        "name": "power_fifo_word_write",
+        "kind": "proof",
+        "release": "1.3",
+        "sby": "formal/power_fifo_word_write.sby",
+        "source": "build/power/src/rtl/hdm_async_fifo.sv",
+        "module": "hdm_async_fifo",
+        "parent": FIFO_INSTANCE,
+        "change": (FIFO_WORD_WRITE, FIFO_WORD4_WRITE_STUCK),
+    },
+    {
+        "name": "power_fifo_word_pointer",
+        "kind": "control",
+        "release": "1.3",
+        "sby": "formal/power_fifo_word_write.sby",
+        "source": "build/power/src/rtl/hdm_async_fifo.sv",
+        "module": "hdm_async_fifo",
+        "parent": FIFO_INSTANCE,
+        "change": (FIFO_WORD_WRITE, FIFO_WORD0_POINTER_STUCK),
+    },
+    {
+        "name": "power_framer_select_response",
+        "kind": "proof",
+        "release": "1.3",
+        "sby": "formal/power_framer_select_response.sby",
+        "source": "build/power/src/rtl/hdm_framer.sv",
+        "module": "hdm_framer",
+        "change": (FRAMER_SELECT, FRAMER_SELECT_BEAT_STUCK),
+    },
+    {
+        "name": "power_framer_frame_open_term",
+        "kind": "control",
+        "release": "1.3",
+        "sby": "formal/power_framer_select_response.sby",
+        "source": "build/power/src/rtl/hdm_framer.sv",
+        "module": "hdm_framer",
+        "change": (FRAMER_SELECT, FRAMER_SELECT_OPEN_STUCK),
+    },
+    {
+        "name": "power_lane_phase_gate",
+        "kind": "proof",
+        "release": "1.3",
+        "sby": "formal/power_lane_phase_gate.sby",
+        "source": "build/power/src/rtl/hdm_lane.sv",
+        "module": "hdm_lane",
+        "change": (LANE_PHASE_GATE, LANE_PHASE_GATE_SCAN_STUCK),
+    },
+    {
+        "name": "power_lane_phase_load_early",
+        "kind": "control",
+        "release": "1.3",
+        "sby": "formal/power_lane_phase_gate.sby",
+        "source": "build/power/src/rtl/hdm_lane.sv",
+        "module": "hdm_lane",
+        "change": (LANE_PHASE_LOAD, LANE_PHASE_LOAD_EARLY),
+    },
+    {
+        "name": "power_arctan_narrow_shift",
+        "kind": "proof",
+        "release": "1.3",
+        "sby": "formal/power_arctan_narrow_shift.sby",
+        "source": "build/power/src/rtl/hdm_arctan.sv",
+        "module": "hdm_arctan",
+        "change": (ARCTAN_SHIFT, ARCTAN_SHIFT_BIT0_STUCK),
+    },
+    {
+        "name": "power_arctan_narrow_rounding_bit",
+        "kind": "control",
+        "release": "1.3",
+        "sby": "formal/power_arctan_narrow_shift.sby",
+        "source": "build/power/src/rtl/hdm_arctan.sv",
+        "module": "hdm_arctan",
+        "change": (ARCTAN_SHIFT, ARCTAN_SHIFT_BIT5_STUCK),
+    },
 ]
 
 
@@ -169,20 +282,41 @@ class RunError(Exception):
 def write_mutant(run, folder):
     text = (ROOT / run["source"]).read_text()
     old, new = run["change"]
-    header = f"module {run['module']} ("
     if text.count(old) != 1:
         raise RunError(f"the change matches {text.count(old)} places in {run['source']}")
-    if text.count(header) != 1:
-        raise RunError(f"'{header}' matches {text.count(header)} places in {run['source']}")
-    text = text.replace(old, new).replace(header, f"module {run['module']}_mutant (")
+    headers = [f"module {run['module']} (", f"module {run['module']} #("]
+    found = [header for header in headers if text.count(header) == 1]
+    if len(found) != 1 or sum(text.count(header) for header in headers) != 1:
+        raise RunError(f"no single header of module {run['module']} in {run['source']}")
+    header = found[0]
+    text = text.replace(old, new).replace(header, header.replace(run["module"], f"{run['module']}_mutant"))
     path = folder / f"{run['name']}.sv"
     path.write_text(text)
     return path
 
 
-def run_sby(run, mutant, workdir, timeout):
+# A mutant whose effect is masked only by the unit around it is compared inside
+# a copy of that unit, which instantiates the mutant module in its place.
+def write_parent(run, folder):
+    source, module, instance = run["parent"]
+    text = (ROOT / source).read_text()
+    header = f"module {module} ("
+    line = f"    {run['module']} {instance} (\n"
+    for pattern in (header, line):
+        if text.count(pattern) != 1:
+            raise RunError(f"'{pattern.strip()}' matches {text.count(pattern)} places in {source}")
+    text = text.replace(line, f"    {run['module']}_mutant {instance} (\n")
+    text = text.replace(header, f"module {module}_mutant (")
+    path = folder / f"{run['name']}_{module}.sv"
+    path.write_text(text)
+    return path
+
+
+def run_sby(run, mutant, parent, workdir, timeout):
     command = ["sby", "-f", "-d", str(workdir), str(ROOT / run["sby"]), run["kind"]]
     environment = dict(os.environ, FORMAL_MUTANT=str(mutant))
+    if parent:
+        environment["FORMAL_PARENT"] = str(parent)
     log = workdir.parent / f"{run['name']}.log"
     with open(log, "w") as output:
         process = subprocess.Popen(command, cwd=ROOT, env=environment, stdout=output,
@@ -238,9 +372,9 @@ def judge(run, returncode, text):
 def main():
     parser = argparse.ArgumentParser(description="Formal checks of mutants")
     parser.add_argument("--out", default="build/formal", help="work folder")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each run")
     parser.add_argument("--only", help="comma-separated run names")
-    parser.add_argument("--release", default="1.0", choices=["1.0", "1.1", "1.2"],
+    parser.add_argument("--release", default="1.0", choices=["1.0", "1.1", "1.2", "1.3"],
                         help="release whose surviving mutants are checked (default 1.0)")
     arguments = parser.parse_args()
 
@@ -263,7 +397,8 @@ def main():
         start = time.monotonic()
         try:
             mutant = write_mutant(run, mutants)
-            returncode, text = run_sby(run, mutant, out / run["name"], arguments.timeout)
+            parent = write_parent(run, mutants) if "parent" in run else None
+            returncode, text = run_sby(run, mutant, parent, out / run["name"], arguments.timeout)
             detail = judge(run, returncode, text)
             verdict = "PASS"
         except (RunError, OSError) as error:
