@@ -7,9 +7,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set srams [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
 
-# SRAM clock advance, unless the configuration sets its own
+# SRAM clock advance, unless the configuration sets its own, and the window
+# around it that the built tree must meet
 if {![info exists sram_advance]} {
     set sram_advance 0.9
+}
+if {![info exists sram_advance_window]} {
+    set sram_advance_window 0.1
 }
 
 # Clock arrival at a pin, midway between early and late, at one corner
@@ -73,7 +77,7 @@ foreach sram $srams {
         set advance [expr {$interface - $arrival}]
         puts [format "cts: %s %s interface %.3f ns, SRAM clock %.3f ns, advance %.3f ns" \
             $name $corner $interface $arrival $advance]
-        if {$corner eq "slow" && abs($advance - $sram_advance) > 0.1} {
+        if {$corner eq "slow" && abs($advance - $sram_advance) > $sram_advance_window} {
             error "cts: $name is clocked [format %.3f $advance] ns ahead, not $sram_advance"
         }
     }

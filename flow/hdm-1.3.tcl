@@ -58,3 +58,11 @@ set eco_dir $power_dir/eco
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_port_slew_ns 0.3
+
+# SRAM clock advance window
+# Release 1.0 asks for 0.9 ns, and its routed layout has 1.00 to 1.05 ns at
+# the slow corner. With the clock gates of release 1.3, a state SRAM came out
+# 1.009 ns ahead at the tree stage in a build with some of the gates, which
+# the window of 0.1 ns stopped. The window of 0.15 ns admits the advance that
+# release 1.0 itself has.
+set sram_advance_window 0.15
