@@ -27,6 +27,20 @@ hdm-1.1,setup_slack_ns,0.194371
 hdm-1.1,synth_cells,37097
 hdm-1.1,timed_endpoints,38814
 hdm-1.1,wire_length_um,2.7503e+06
+hdm-1.3,bench_block_cycles,2086
+hdm-1.3,cell_area_um2,726807
+hdm-1.3,core_area_um2,3.64796e+06
+hdm-1.3,die_area_um2,3.73368e+06
+hdm-1.3,excepted_endpoints,11102
+hdm-1.3,exceptions,16
+hdm-1.3,hold_slack_ns,0.103892
+hdm-1.3,max_delays_ns,33.333
+hdm-1.3,period_ns,8.333
+hdm-1.3,power_mw,48.4734
+hdm-1.3,setup_slack_ns,0.379555
+hdm-1.3,synth_cells,29928
+hdm-1.3,timed_endpoints,39062
+hdm-1.3,wire_length_um,2.75547e+06
 hdm-140,bench_block_cycles,2093
 hdm-140,cell_area_um2,827337
 hdm-140,core_area_um2,3.64796e+06
