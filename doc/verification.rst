@@ -293,6 +293,153 @@ and the port-path check failed on four ports of the grade's routed layout
 before its timing ECO. The hand-off check of the grade's abstract fails on a
 pin moved by three tracks (``make grade-handoff-damage``).
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.1's function, so it is verified with release 1.1's
+testbench, model and vectors, unchanged, at 8.333 ns. All twelve runs pass
+on its RTL and, in sign-off, on its synthesized and routed netlists (run W2),
+and the directed ``arctan`` run passes on the RTL, as sign-off's extra bench,
+and on the routed netlist (``make power-arctan-gates``). The workload run
+measures 2,086 block cycles, as release 1.1 does, and both backpressure runs
+give the unstalled output. The workload's first packet is a configuration
+write accepted while the processing side is idle, which a bank gated below a
+stall gate would lose. The ingest's banks are gated from the ungated
+``core_clk``, and the run passes.
+
+A bank that a gate holds keeps a value that release 1.1 would have replaced,
+in cycles in which no unit reads it. The placed netlist is proved equal to
+the RTL with the gates in both (``make power-equivalence``, with ``scan_en``
+at 0). In run W2 sign-off proved the routed netlist equal to the synthesized
+one at every register, and the synthesized one equal to the RTL at every
+output and at 6,145 of 6,565 registers, the other 420 (in the arctangent's
+rotations) by 20,000 random cycles. The scan shift simulation shifts every
+chain with ``scan_en`` high, which opens every gate.
+It also checks that each of the 135 gates takes its test enable from
+``scan_en``, and it fails on a netlist with one gate's test enable tied low.
+
+Sign-off measured (run W2) 100% of lines and branches, 86.7% of the mutants
+caught over all logic (26 of 30, one proved equivalent and one set aside)
+and 85.0% in control logic (17 of 20). Seven mutants survive. Three are the
+survivors of releases 1.0 and 1.1, in files to which release 1.3 adds clock
+gates. Four are new, three in the gates' enables and one in a trace SRAM's
+enable. ``make power-formal`` checks them with the proofs and controls of the
+section Surviving mutants, k-induction at depth 3 in z3 and controls to depth
+40 in yices unless the table gives another depth. The times are those of one
+run of that command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit and added assumptions
+     - Control that must fail
+     - Result
+   * - ``read_gray`` of the FIFO without its asynchronous reset
+       (``hdm_async_fifo.sv``, line 158)
+     - ``hdm_async_fifo``
+     - ``read_binary`` without its reset, and the read-side reset term of the
+       nearly-full flag stuck at 0
+     - proved in 2 s, counterexamples on ``read_data`` at step 0 and on
+       ``write_nearly_full`` at step 25
+   * - bit 0 of the shifted sum stuck at 0 in the arctangent's narrowing
+       (``hdm_arctan.sv``, line 81)
+     - ``hdm_arctan``, under a reset rule of one core edge as for release 1.1
+     - bit 5 of the shifted sum stuck at 0
+     - proved in 72 s, counterexample on ``phase_value`` and ``step_value``
+       at step 39 after 268 s
+   * - ``response_beat != 0`` stuck at 0 in the framer's response select
+       (``hdm_framer.sv``, line 98)
+     - ``hdm_framer`` with its FIFO
+     - ``~frame_open`` stuck at 1 in the same term
+     - proved in 10 s, counterexample on ``response_busy`` at step 31
+   * - ``write_enable`` stuck at 1 in the enable of FIFO word 4's gate
+       (``hdm_async_fifo.sv``, line 111)
+     - ``hdm_framer`` with its FIFO, with ``stall_next`` high whenever
+       ``fifo_nearly_full`` is and ``scan_en`` low
+     - the pointer term of word 0's enable stuck at 1, to depth 48
+     - proved in 113 s, counterexample on ``out_tlast`` at step 44
+   * - ``scan_en`` stuck at 1 at pin ``SCE`` of lane 1's previous-phase gate
+       (``hdm_clock_gate.sv``, line 10)
+     - ``hdm_lane`` as lane 1, under the lane schedule below, hand-off
+       outputs only
+     - the previous phase loaded from stage 4 instead of stage 5, to depth 60
+     - proved in 1 s under unproved assumptions, counterexample on
+       ``handoff_phase`` at step 47
+   * - ``load_select == group`` stuck at 1 in the load enable of lane 1's
+       buffer word 0 of group 0 (``hdm_lane.sv``, line 140)
+     - not proved
+     -
+     - listed as open
+   * - the enable of lane 1's trace SRAM in bank 0 stuck at 1 at pin
+       ``A_MEN`` (``hdm_sram.sv``, line 18)
+     - not proved
+     -
+     - listed as open
+
+The solver's model turns each gate's latch and AND into a flop on the falling
+clock edge and keeps the latch only as a named signal. The helper assertions
+of release 1.3 therefore hold the gated clocks of both copies equal, not only
+the latches.
+
+The FIFO's ``read_data`` shows the word under the read pointer whether or not
+it is valid, so the word-4 mutant reaches it while the FIFO is empty. It is
+therefore proved inside the framer, which takes ``read_data`` only with a
+read. Without the sequencer's stall the framer could fill all 16 words, and
+with ``scan_en`` high the output register takes ``read_data`` in every fabric
+cycle. The helper assertions follow each reset through the synchronizers,
+keep both sides' pointers in order less than 16 words apart and bound the
+read pointer's distance to a word 4 that differs.
+
+The previous-phase mutant shows at the lane's outputs when
+``state_read_data`` is free. The proof therefore assumes the sequencer's and
+the state store's schedule, as their RTL implements it. Samples arrive as
+whole positions with shots 0 to 3 in consecutive unstalled cycles, the block
+settings change only while the lane is empty, ``scan_en`` is low, and the
+state words hold while stage 5 takes shots 1 to 3. The proof compares
+``handoff_valid``, ``handoff_phase`` and ``handoff_position``. The previous
+phase feeds no other output, and with the sums compared too the multipliers
+kept the induction from ending. The schedule assumptions themselves are not
+proved. A bounded check of the sequencer, state store and lane together
+found no break in 54 steps before its limit of 600 s. That check is not part
+of the repository.
+
+The group-buffer mutant overwrites its word on the same edge as the round's
+last read of it, and a later load rewrites the word before the next read. Its
+proof needs the sequencer's cycle alignment of buffer loads and issues in the
+miter. The SRAM mutant acts only while the ingest owns the bank, since the
+kit's model starts no access on ``A_MEN`` alone. It then writes the ingest's
+held address and data again in every cycle, and lane 1's next beat at that
+address overwrites what it wrote. Its proof needs the SRAM's contents, the
+ingest's beat order and the bank hand-over. These two mutants and the
+conditional proof stand as open rows in ``tb/pending``. Sign-off still counts
+all seven mutants as survivors, and its mutant check passes with them.
+
+Own checks of release 1.3, run by ``make signoff`` after its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+   * - scan shift through every chain with every clock gate open, reset
+       release, layout figures with the SRAM clock advance held to 0.7 to
+       1.2 ns at the slow corner, and TopMetal2, as for release 1.0
+     - ``power-scan-sim``, ``power-reset-sim``, ``power-layout-figures``,
+       ``power-tm2-check``
+   * - every cell between a functional port and its registers has an edge of
+       at most 0.5 ns at the slow corner, and the SRAM paths on both sides
+     - ``power-port-paths``, ``power-sram-sides``
+   * - sinks, insertion delay and skew of every clock and every gated clock,
+       and each gate's distance from its registers
+     - ``power-clock-gates``
+   * - the directed arctangent case on the routed netlist
+     - ``power-arctan-gates``
+   * - stall paths, worst paths of every clock, mode and corner, and leakage
+     - ``power-timing-paths``
+   * - the surviving mutants above
+     - ``power-formal``
+
 Known gaps
 ----------
 
@@ -305,6 +452,12 @@ Known gaps
   reset rule was not decided: the search gave no answer in 15 minutes on
   either engine. The grade's arithmetic is release 1.1's, whose control
   reaches them.
+- Release 1.3's group-buffer and trace SRAM mutants are not proved
+  unobservable, and its previous-phase mutant is proved only under
+  assumptions on the sequencer's and state store's schedule.
+- The power figure comes from a simulation without cell delays, so glitches
+  are left out. No measure of release 1.3 adds logic depth to a data path,
+  but the enables of the ingest's gates now end at a latch.
 - The block-end assertion is checked in simulation only, on the bench's
   runs, and it is left out of synthesis and of the gate-level runs.
 - The grade's lane product comparison treats each lane's stages as one
