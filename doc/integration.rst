@@ -169,6 +169,54 @@ the slow corner and 0.59 to 0.63 ns at the fast one. The other figures on
 this page are release 1.0's and hold for the grade where they concern the
 outline, pins and grid.
 
+Release 1.3, the power-recovered block
+--------------------------------------
+
+Release 1.3 takes release 1.1's place in new chips, at the same 120 MHz and
+with the same function and ports. It has release 1.0's outline, pins and pin
+order and a new layout whose banks that hold their value are clock-gated.
+``make power-handoff`` builds its views into ``build/power/handoff/`` and
+checks them as the grade's are checked, against release 1.3's layout and its
+sign-off run W2. It fails unless the pin order equals release 1.0's byte for
+byte and the abstract equals release 1.0's in every line but the pins'
+antenna figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.1
+   * - ``hdm.gds``, ``hdm.v``
+     - replace: a new layout
+   * - ``hdm.lef``
+     - replace: the outline, pins, layers and obstructions are release
+       1.0's, but the antenna figures of 386 pins follow release 1.3's port
+       nets (2,429 lines)
+   * - ``hdm_slow.lib``, ``hdm_fast.lib``, ``hdm_shift_slow.lib``,
+       ``hdm_shift_fast.lib`` and their ``.latency`` files
+     - replace: written from release 1.3's layout, whose clock tree is new
+   * - ``hdm_slow.spef``, ``hdm_fast.spef``
+     - replace
+   * - ``hdm_func.sdc``, ``hdm_shift.sdc``
+     - replace: the constraints are release 1.1's, written again with the
+       new layout's views
+   * - ``hdm_pin_order.txt``
+     - keep: equal to release 1.0's
+
+The port budgets count from 2.070 ns at the slow corner and 0.868 ns at the
+fast one on ``core_clk`` (release 1.1: 1.618 ns at the slow corner), and from
+1.039 ns and 0.428 ns on ``fabric_clk``. The views are at most 11 ps
+optimistic against sign-off (run W2, ``raw_in_last`` input hold at the slow
+corner). Power at the workload is 48.47 mW at the typical corner against
+release 1.1's 70.38 mW, leakage 61.03 uW at the slow corner and the static IR
+drop 0.143% (run W2). The core clock's insertion delay is 1.868 to 2.169 ns
+at the slow corner, 1.989 ns on average with 0.301 ns of skew, and 0.836 to
+1.050 ns at the fast corner. The fabric clock's is 0.996 to 1.010 ns and
+0.437 to 0.459 ns. The SRAM clocks lead their interface registers by 0.94 to
+1.04 ns at the slow corner and 0.40 to 0.47 ns at the fast one, as in
+release 1.0. A chip that balances its clock to release 1.1's insertion delay
+must balance it to release 1.3's ``.latency`` files instead.
+
 Outline and pins
 ----------------
 

@@ -159,8 +159,8 @@ the FIFO's words from the ungated ``core_clk`` and the output register from
 
 These are 121 gates beside release 1.1's 14 stall gates. The SRAM read
 registers load only in the cycle after a read, which is correct because the
-SRAM holds its output while its enable is low. Two registers of one bit
-record that read for the gates. A register that a gate holds keeps a value
+SRAM holds its output while its enable is low. A register of one bit
+beside each SRAM records that read for its gate. A register that a gate holds keeps a value
 that release 1.1 would have replaced, but only in cycles in which no unit
 reads it, so the block's outputs equal release 1.1's in every cycle.
 

@@ -436,3 +436,15 @@ carry-save form without a change of latency. The floorplan keeps release
 finished by a timing ECO on the routed database. The grade's clocks, budgets,
 latencies, floorplan and SRAM clock advance are given in the 140 MHz grade
 document, and the grade has its own sign-off configuration, ``hdm-140``.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's 120 MHz block laid out again for less power, as
+the block that new chips take in place of release 1.1. It has release 1.1's
+function, ports, formats, latencies and schedules, and release 1.0's outline,
+pins and pin order. The banks that hold their value are clocked through 121
+clock gates by enable, and its power at the workload is to be at most
+63.3 mW at the typical corner. Its clock gates, their timing and the
+implementation are given in the document Release 1.3, the power-recovered
+block, and it has its own sign-off configuration, ``hdm-1.3``.

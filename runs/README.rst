@@ -235,3 +235,54 @@ failing paths, the diagnosis and the fix of each run.
      - 827,337
      - ``release-1.2.rst``; same layouts as S5, E2 and G4, routed DEFs
        identical
+   * - W0
+     - 2816685
+     - trial: release 1.1's RTL laid out again with release 1.3's settings,
+       recovered and repaired; sign-off of timing and layout only, 70.13 mW
+     - +0.342
+     - not read
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0
+     - 771,245
+     - ``power-closing.rst``
+   * - M0 to M6
+     - 98792a6
+     - ``make power-measures``: each clock-gating measure added in turn,
+       placed with its tree, power with the workload's activity, 65.90 to
+       44.60 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power-closing.rst``
+   * - W1
+     - 2816685
+     - release 1.3's RTL, full sign-off, FAIL on the crossing entry of the
+       FIFO words and the missing record, 48.47 mW
+     - +0.380
+     - +2.786
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 726,807
+     - ``power-closing.rst``
+   * - W2
+     - 2816685
+     - the same layout with the crossing entry corrected; closing sign-off
+       with the frozen table, PASS, recorded, 48.47 mW
+     - +0.380
+     - +2.786
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 726,807
+     - ``power-closing.rst``, ``signoff-1.3.txt``, ``power-paths.rst``,
+       ``power-stall.rst``, ``power-clocks.txt``, ``power-trial.rst`` for
+       release 1.1's breakdown
