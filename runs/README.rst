@@ -286,3 +286,17 @@ failing paths, the diagnosis and the fix of each run.
      - ``power-closing.rst``, ``signoff-1.3.txt``, ``power-paths.rst``,
        ``power-stall.rst``, ``power-clocks.txt``, ``power-trial.rst`` for
        release 1.1's breakdown
+   * - Release 1.3
+     - 91bca58
+     - ``make signoff`` (all four configurations), the hand-off builds and
+       ``signoff run --release`` on all four from a clean checkout, all
+       PASS
+     - +0.380
+     - +2.786
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 726,807
+     - ``release-1.3.rst``; same layouts as S5, E2, G4 and W2, routed DEFs
+       identical
