@@ -39,3 +39,8 @@ export ECO_TAKE_ON := tools/eco_take_on.tcl
 # Simulator option that writes a VCD of the whole design, for the power
 # breakdown's activity
 SIMULATE_DUMP = -vcd
+
+# Clock tree options of release 1.4
+# -max_skew bounds all skew of the tree, which the builder otherwise spends
+# on timing.
+SPARE_CTS_OPTIONS := -latency_as_skew -max_skew 0.15
