@@ -1226,3 +1226,300 @@ $(addprefix power-measure-,$(POWER_MEASURE_STEPS)): power-measure-%: build/eco/s
 	SYNTHESIZE="$(SYNTHESIZE)" LAYOUT="$(LAYOUT)" THREADS=$(THREADS) SIMULATE="$(SIMULATE)" \
 		SIMULATE_DUMP="$(SIMULATE_DUMP)" python3 -u scripts/power_measures.py --step $* --out build/power/measures \
 		2>&1 | tee build/power/measures/step-$*.log
+
+# Release 1.4, the ECO-ready 120 MHz block
+# Release 1.4's RTL is release 1.3's with the spare module of spare/rtl and
+# the clusters that spare/hdm.patch adds to the top, in build/spare/src. Its
+# testbench, model and vectors are release 1.1's. The flow runs with the
+# settings of flow/hdm-1.4.tcl at 8.333 ns, in release 1.0's outline with its
+# pins, places and fixes the spare clusters at the floorplan, bounds the
+# tree's skew, and writes into build/spare.
+.PHONY: spare-source spare-synth spare-floorplan spare-place spare-cts spare-route spare-recover spare-eco \
+	spare-gds
+
+SPARE_DIR ?= build/spare
+SPARE_NAME := $(subst /,-,$(patsubst build/%,%,$(SPARE_DIR)))
+SPARE_STAMPS := build/stamps/$(SPARE_NAME)
+SPARE_SRC := build/spare/src
+SPARE_FILES := $(sort $(wildcard spare/rtl/*.sv))
+SPARE_PATCHES := $(sort $(wildcard spare/*.patch))
+SPARE_RTL := $(sort $(POWER_RTL:$(POWER_SRC)/%=$(SPARE_SRC)/%) $(SPARE_FILES:spare/%=$(SPARE_SRC)/%))
+SPARE_SDC := constraints/hdm_func.sdc
+SPARE_SETTINGS := flow/hdm-1.4.tcl
+SPARE_LAYOUT = SPARE_DIR=$(SPARE_DIR) FLOW_SETTINGS=$(SPARE_SETTINGS) CTS_OPTIONS="$(SPARE_CTS_OPTIONS)" $(LAYOUT)
+SPARE_NETLIST := $(SPARE_DIR)/synth/hdm.v
+SPARE_FLOW := $(SPARE_DIR)/flow
+SPARE_RECOVER := $(SPARE_DIR)/recover
+SPARE_FINAL := $(SPARE_DIR)/eco
+SPARE_DESIGN := spare/design.json
+
+spare-source: build/spare/src.done
+spare-synth: $(SPARE_NETLIST)
+spare-floorplan: $(SPARE_FLOW)/floorplan.def
+spare-place: $(SPARE_FLOW)/place.def
+spare-cts: $(SPARE_FLOW)/cts.def
+spare-route: $(SPARE_FLOW)/route.def
+spare-recover: $(SPARE_RECOVER)/route.def
+spare-eco: $(SPARE_FINAL)/route.def
+spare-gds: $(SPARE_FINAL)/hdm.gds
+
+build/stamps/spare-source.sha256: build/power/src.done $(POWER_RTL) $(SPARE_FILES) $(SPARE_PATCHES) FORCE
+	$(stamp)
+
+# Copy release 1.3's RTL, add the spare module and patch the top
+# A file of spare/rtl that release 1.3 already has would replace it, so it
+# stops the copy.
+build/spare/src.done: build/stamps/spare-source.sha256
+	rm -rf $(SPARE_SRC) $@
+	mkdir -p $(SPARE_SRC)
+	cp -r $(POWER_SRC)/rtl $(SPARE_SRC)/
+	for file in $(SPARE_FILES); do \
+		if [ -f $(POWER_SRC)/rtl/$$(basename $$file) ]; then \
+			echo "spare: $$file would replace a file of release 1.3"; exit 1; \
+		fi; \
+		cp $$file $(SPARE_SRC)/rtl/; \
+	done
+	for patch in $(SPARE_PATCHES); do \
+		echo "spare: applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(SPARE_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(SPARE_RTL): build/spare/src.done ;
+
+$(SPARE_STAMPS)-synth.sha256: build/spare/src.done $(SPARE_RTL) $(SPARE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SPARE_STAMPS)-floorplan.sha256: $(SPARE_NETLIST) $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) flow/setup.tcl \
+		flow/floorplan.tcl flow/scan.tcl flow/spares.tcl flow/pins_kept.tcl build/flow/route.def flow/pdn.tcl \
+		tools/tools.mk FORCE
+	$(stamp)
+
+$(SPARE_STAMPS)-place.sha256: $(SPARE_FLOW)/floorplan.def $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) \
+		flow/setup.tcl flow/scan.tcl flow/place.tcl flow/checks.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SPARE_STAMPS)-cts.sha256: $(SPARE_FLOW)/place.def $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) \
+		flow/corners.tcl flow/cts.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SPARE_STAMPS)-route.sha256: $(SPARE_FLOW)/cts.def $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) \
+		flow/corners.tcl flow/route.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SPARE_STAMPS)-recover.sha256: $(SPARE_FLOW)/route.def $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) \
+		flow/route_recover.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SPARE_STAMPS)-eco.sha256: $(SPARE_RECOVER)/route.def $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) \
+		flow/route_eco.tcl scripts/port_cone.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SPARE_STAMPS)-gds.sha256: $(SPARE_FINAL)/route.def flow/gds.py FORCE
+	$(stamp)
+
+$(SPARE_NETLIST): $(SPARE_STAMPS)-synth.sha256
+	@mkdir -p $(@D)
+	SYNTH_SDC=$(SPARE_SDC) $(SYNTHESIZE) $@ $(THREADS) $(SPARE_RTL) 2>&1 | tee $(@D)/synth.log
+
+$(SPARE_FLOW)/floorplan.def: $(SPARE_STAMPS)-floorplan.sha256
+	@mkdir -p $(@D)
+	$(SPARE_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(SPARE_FLOW)/floorplan.log
+
+$(SPARE_FLOW)/place.def: $(SPARE_STAMPS)-place.sha256
+	$(SPARE_LAYOUT) flow/place.tcl 2>&1 | tee $(SPARE_FLOW)/place.log
+
+$(SPARE_FLOW)/cts.def: $(SPARE_STAMPS)-cts.sha256
+	$(SPARE_LAYOUT) flow/cts.tcl 2>&1 | tee $(SPARE_FLOW)/cts.log
+
+$(SPARE_FLOW)/route.def: $(SPARE_STAMPS)-route.sha256
+	$(SPARE_LAYOUT) flow/route.tcl 2>&1 | tee $(SPARE_FLOW)/route.log
+
+# Recover power on the routed database
+$(SPARE_RECOVER)/route.def: $(SPARE_STAMPS)-recover.sha256
+	@mkdir -p $(@D)
+	$(SPARE_LAYOUT) flow/route_recover.tcl 2>&1 | tee $(SPARE_RECOVER)/route_recover.log
+
+# Fix the last timing misses on the recovered database
+$(SPARE_FINAL)/route.def: $(SPARE_STAMPS)-eco.sha256
+	@mkdir -p $(@D)
+	$(SPARE_LAYOUT) flow/route_eco.tcl 2>&1 | tee $(SPARE_FINAL)/route_eco.log
+
+$(SPARE_FINAL)/hdm.gds: $(SPARE_STAMPS)-gds.sha256
+	python3 flow/gds.py $(SPARE_FINAL)/route.def $@ 2>&1 | tee $(SPARE_FINAL)/gds.log
+
+# Checks of release 1.4
+.PHONY: spare-bench spare-mutants spare-early spare-equivalence
+
+SPARE_SIGNOFF = signoff run signoff/hdm-1.4.toml -D build=$(SPARE_DIR) -j $(THREADS)
+SPARE_SIGNOFF_OUT := build/signoff/hdm-1.4$(patsubst spare%,%,$(SPARE_NAME))
+
+define spare_signoff_run
+@mkdir -p build/signoff
+$(SPARE_SIGNOFF) $(SIGNOFF_ARGS) --out $(SPARE_SIGNOFF_OUT)-$(@:spare-%=%) 2>&1 | tee $(SPARE_SIGNOFF_OUT)-$(@:spare-%=%).log
+@grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\) ' $(SPARE_SIGNOFF_OUT)-$(@:spare-%=%).log || { echo "$@: no passing verdict"; exit 1; }
+endef
+
+spare-bench: SIGNOFF_ARGS = --only lock,design,bench,coverage
+spare-mutants: SIGNOFF_ARGS = --only mutants
+spare-early: SIGNOFF_ARGS = --early $(SPARE_FLOW)/place.def
+
+spare-bench spare-mutants: build/spare/src.done
+	$(spare_signoff_run)
+
+spare-early: $(SPARE_FLOW)/place.def
+	$(spare_signoff_run)
+
+spare-equivalence: $(SPARE_FLOW)/place.def
+	$(EQUIVALENCE) $(SPARE_NETLIST) $(SPARE_FLOW)/place.v $(SPARE_DIR)/equivalence $(SPARE_RTL) 2>&1 \
+		| tee $(SPARE_DIR)/equivalence.log
+
+# Sign-off of release 1.4
+# The frozen table compares the outline and pins with release 1.0's routed DEF.
+.PHONY: signoff-1.4
+
+signoff-1.4: $(SPARE_FINAL)/hdm.gds build/flow/route.def
+	@mkdir -p build/signoff
+	$(SPARE_SIGNOFF) --out $(SPARE_SIGNOFF_OUT) 2>&1 | tee $(SPARE_SIGNOFF_OUT).log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' $(SPARE_SIGNOFF_OUT).log || { echo "signoff: no passing verdict"; exit 1; }
+	$(MAKE) spare-checks SPARE_DIR=$(SPARE_DIR)
+
+# Own checks of release 1.4
+# They judge the layout as last built and the parasitics of its last full
+# sign-off run.
+.PHONY: spare-checks spare-scan-sim spare-reset-sim spare-layout-figures spare-tm2-check spare-arctan-gates \
+	spare-timing-paths spare-port-paths spare-sram-sides spare-clock-gates
+
+SPARE_OWN := build/own/$(subst -,/,$(SPARE_NAME))
+SPARE_PARASITICS ?= $(SPARE_SIGNOFF_OUT)/parasitics
+
+spare-checks: spare-scan-sim spare-reset-sim spare-layout-figures spare-tm2-check spare-arctan-gates \
+		spare-timing-paths spare-port-paths spare-sram-sides spare-clock-gates
+	@echo "spare-checks: $(words $^) passed, 0 failed"
+
+spare-scan-sim:
+	@mkdir -p $(SPARE_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --netlist $(SPARE_FINAL)/route.v \
+		--out $(SPARE_OWN)/scan_sim 2>&1 | tee $(SPARE_OWN)/scan_sim.log
+
+spare-reset-sim: build/spare/src.done
+	@mkdir -p $(SPARE_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --rtl $(SPARE_RTL) --netlist $(SPARE_FINAL)/route.v \
+		--out $(SPARE_OWN)/reset_sim 2>&1 | tee $(SPARE_OWN)/reset_sim.log
+
+# The SRAM clocks must lead their interface registers by release 1.0's 0.7
+# to 1.2 ns at the slow corner
+spare-layout-figures:
+	@mkdir -p $(SPARE_OWN)
+	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db $(SPARE_FINAL)/route.odb \
+		--spef $(SPARE_FINAL)/route.spef --constraints constraints/hdm --advance 0.7 1.2 \
+		--out $(SPARE_OWN)/layout_figures 2>&1 | tee $(SPARE_OWN)/layout_figures.log
+
+spare-tm2-check:
+	@mkdir -p $(SPARE_OWN)
+	python3 -u scripts/check_tm2.py $(SPARE_FINAL)/hdm.gds --markers $(SPARE_OWN)/tm2_check.lyrdb 2>&1 \
+		| tee $(SPARE_OWN)/tm2_check.log
+
+# Run the directed arctangent case on the routed netlist
+spare-arctan-gates:
+	@mkdir -p $(SPARE_OWN)
+	$(SIMULATE) -DFUNCTIONAL -nospecify --top hdm_tb $(CELL_MODELS) $(SRAM_MODELS) $(SPARE_FINAL)/route.v \
+		$(ECO_SRC)/tb/hdm_stream_checker.sv $(ECO_SRC)/tb/hdm_tb.sv +test=arctan +period_ns=8.333 2>&1 \
+		| tee $(SPARE_OWN)/arctan_gates.log
+	@grep -q '^BENCH PASS' $(SPARE_OWN)/arctan_gates.log || { echo "spare-arctan-gates: no BENCH PASS"; exit 1; }
+
+spare-timing-paths:
+	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def $(SPARE_FINAL)/route.def \
+		--parasitics $(SPARE_PARASITICS) --constraints constraints/hdm --out $(SPARE_OWN)/timing_paths \
+		--target spare-timing-paths
+
+# Hold every cell between a functional port and its registers to an edge of
+# 0.5 ns at the slow corner, with the sign-off parasitics
+spare-port-paths:
+	@mkdir -p $(SPARE_OWN)
+	PORTS_DB=$(SPARE_FINAL)/route.odb PORTS_SDC=$(SPARE_SDC) \
+		PORTS_SPEF=$(SPARE_PARASITICS)/slow_1p08V_125C.spef PORTS_SLEW_NS=0.5 \
+		PORTS_OUT=$(SPARE_OWN)/port_paths.txt $(LAYOUT) scripts/port_paths.tcl 2>&1 \
+		| tee $(SPARE_OWN)/port_paths.log
+
+# Worst SRAM read and input paths at both corners, with the sign-off
+# parasitics
+spare-sram-sides:
+	@mkdir -p $(SPARE_OWN)
+	for view in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		SIDES_CORNER=$${view%:*} SIDES_DB=$(SPARE_FINAL)/route.odb SIDES_SDC=$(SPARE_SDC) \
+			SIDES_SPEF=$(SPARE_PARASITICS)/$${view#*:}.spef SIDES_OUT=$(SPARE_OWN)/sram_sides_$${view%:*}.txt \
+			$(LAYOUT) scripts/sram_sides.tcl 2>&1 | tee $(SPARE_OWN)/sram_sides_$${view%:*}.log || exit 1; \
+	done
+
+# Clock trees and clock gates of the routed layout, at both corners
+spare-clock-gates:
+	@mkdir -p $(SPARE_OWN)
+	LAYOUT="$(LAYOUT)" python3 -u scripts/clock_gates.py --db $(SPARE_FINAL)/route.odb \
+		--spef $(SPARE_FINAL)/route.spef --constraints constraints/hdm --out $(SPARE_OWN)/clock_gates 2>&1 \
+		| tee $(SPARE_OWN)/clock_gates.log
+
+# Hand-off views of release 1.4
+# Built and checked as release 1.3's. The pin order must equal release 1.0's
+# byte for byte, and the abstract must equal it but for the pins' antenna
+# figures.
+.PHONY: spare-handoff spare-handoff-damage
+
+SPARE_HANDOFF := $(SPARE_DIR)/handoff
+SPARE_HANDOFF_SIGNOFF ?= $(SPARE_SIGNOFF_OUT)
+SPARE_VIEWS = HANDOFF_FROM=$(SPARE_FINAL) HANDOFF_OUT=$(SPARE_HANDOFF) HANDOFF_CONSTRAINTS=constraints/hdm
+
+spare-handoff: HANDOFF_DIR := $(SPARE_HANDOFF)
+spare-handoff: $(SPARE_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	$(handoff_check)
+	python3 -u scripts/check_lef.py --lef $(SPARE_HANDOFF)/hdm.lef --def $(SPARE_FINAL)/route.def \
+		--pin-order $(SPARE_HANDOFF)/hdm_pin_order.txt --same-as build/handoff/hdm.lef \
+		--same-order-as build/handoff/hdm_pin_order.txt 2>&1 | tee $(SPARE_FINAL)/handoff_lef_check.log
+	python3 -u scripts/check_liberty.py --views $(SPARE_HANDOFF) --out $(SPARE_DIR)/handoff_check \
+		--signoff $(SPARE_HANDOFF_SIGNOFF) --def $(SPARE_FINAL)/route.def --constraints constraints/hdm \
+		--sta "$(TIMER)" 2>&1 | tee $(SPARE_FINAL)/handoff_liberty_check.log
+	@echo "spare-handoff: PASS"
+
+# Damage copies of the views, a moved pin among them, and see every check
+# fail on them
+spare-handoff-damage: $(SPARE_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	python3 -u scripts/damage_views.py $(SPARE_DIR)/handoff_damage/lef --lef $(SPARE_HANDOFF)/hdm.lef \
+		--pin-order $(SPARE_HANDOFF)/hdm_pin_order.txt --def $(SPARE_FINAL)/route.def \
+		--same-as build/handoff/hdm.lef --same-order-as build/handoff/hdm_pin_order.txt 2>&1 \
+		| tee $(SPARE_FINAL)/handoff_damage_lef.log
+	python3 -u scripts/damage_liberty.py --views $(SPARE_HANDOFF) --out $(SPARE_DIR)/handoff_damage/liberty -- \
+		--signoff $(SPARE_HANDOFF_SIGNOFF) --def $(SPARE_FINAL)/route.def --constraints constraints/hdm \
+		--sta "$(TIMER)" 2>&1 | tee $(SPARE_FINAL)/handoff_damage_liberty.log
+
+$(SPARE_STAMPS)-handoff.sha256: $(SPARE_FINAL)/hdm.gds $(SPARE_FINAL)/route.def constraints/hdm_func.sdc \
+		constraints/hdm_shift.sdc flow/handoff.tcl scripts/pin_order.py scripts/lef_antenna.tcl \
+		tools/tools.mk FORCE
+	$(stamp)
+
+$(SPARE_HANDOFF)/hdm.lef: $(SPARE_STAMPS)-handoff.sha256
+	rm -rf $(SPARE_HANDOFF)
+	mkdir -p $(SPARE_HANDOFF)
+	cp $(SPARE_FINAL)/hdm.gds $(SPARE_HANDOFF)/hdm.gds
+	cp $(SPARE_FINAL)/route.v $(SPARE_HANDOFF)/hdm.v
+	$(SPARE_VIEWS) HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl 2>&1 | tee $(SPARE_FINAL)/handoff_extract.log
+	for view in slow:func fast:func slow:shift fast:shift; do \
+		$(SPARE_VIEWS) HANDOFF_CORNER=$${view%:*} HANDOFF_MODE=$${view#*:} $(LAYOUT) flow/handoff.tcl 2>&1 \
+			| tee $(SPARE_FINAL)/handoff_$${view#*:}_$${view%:*}.log || exit 1; \
+	done
+	HANDOFF_ODB=$(SPARE_FINAL)/route.odb HANDOFF_LEF=$(SPARE_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
+		2>&1 | tee $(SPARE_FINAL)/handoff_antenna.log
+	python3 scripts/pin_order.py $(SPARE_FINAL)/route.def $(SPARE_HANDOFF)/hdm_pin_order.txt
+
+# Picture of release 1.4's routed layout, with the spare clusters marked
+.PHONY: spare-picture
+spare-picture: runs/spare.png
+
+build/stamps/spare-picture.sha256: build/spare/eco/route.def flow/route_picture.tcl $(SPARE_SETTINGS) \
+		tools/tools.mk FORCE
+	$(stamp)
+
+runs/spare.png: build/stamps/spare-picture.sha256
+	SPARE_DIR=build/spare FLOW_SETTINGS=$(SPARE_SETTINGS) $(PICTURE) flow/route_picture.tcl 2>&1 \
+		| tee build/spare/eco/route_picture.log
+	convert build/spare/eco/routed.png -colors 32 -set comment "make spare-picture, from build/spare/eco/route.def" \
+		PNG8:$@

@@ -110,6 +110,38 @@ foreach net {VDD VSS} {
     check_result "$net grid joined" $joined "$grid_report\n$message"
 }
 
+# Find every spare flop among the registers of its clock
+# A spare flop whose clock the timer does not see would be left out of the
+# chains and the tree.
+if {[info exists spare_places]} {
+    set spare_flops {}
+    foreach inst [$block getInsts] {
+        if {[spare_cell $inst] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend spare_flops [$inst getName]
+        }
+    }
+    set clocked [dict create]
+    foreach clock {core_clk fabric_clk} {
+        set count 0
+        foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
+            set inst [sta::sta_to_db_inst $register]
+            if {[spare_cell $inst]} {
+                dict set clocked [$inst getName] $clock
+                incr count
+            }
+        }
+        puts "checks: $count spare flops clocked by $clock"
+    }
+    set unclocked {}
+    foreach name $spare_flops {
+        if {![dict exists $clocked $name]} {
+            lappend unclocked "$name has no clock"
+        }
+    }
+    check_result "[llength $spare_flops] spare flops clocked" \
+        [expr {[llength $unclocked] + ([llength $spare_flops] == 0)}] [join $unclocked "\n"]
+}
+
 if {$check_faults} {
     error "checks: $check_faults faults, see above"
 }

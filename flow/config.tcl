@@ -45,3 +45,44 @@ proc hold_port_buffers {} {
     }
     puts "config: $count port buffers held"
 }
+
+# Spare cells, where the configuration places clusters
+# A spare has no timing path, so repair and recovery would shrink or remove
+# it. Every stage that reads a database holds the clusters again, since the
+# mark does not travel in DEF, and the recovery and the timing ECO also pass
+# them over by name.
+proc spare_cell {inst} {
+    regexp {^spare_clusters\\?\[\d+\\?\]\.cluster_cells\.} [$inst getName]
+}
+
+proc hold_spare_clusters {} {
+    if {![info exists ::spare_places]} {
+        return
+    }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[spare_cell $inst]} {
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "config: $count spare cells held"
+}
+
+# Release spare cells for a step that rewires their pins
+# The scan stitch and the shift enable's tree move the shift pins of every
+# spare flop and gate, and the tree builder moves the flops' clock pins. The
+# stage holds the clusters again when the step is done.
+proc release_spare_cells {kind} {
+    if {![info exists ::spare_places]} {
+        return
+    }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[spare_cell $inst] && ($kind eq "all" || [string match sg13g2_sdf* [[$inst getMaster] getName]])} {
+            $inst setDoNotTouch 0
+            incr count
+        }
+    }
+    puts "config: $count spare cells released"
+}

@@ -17,6 +17,7 @@ read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m
 puts "corners: reading $start_def"
 read_def $start_def
 hold_port_buffers
+hold_spare_clusters
 
 # Join the supply pins of every cell that a stage adds
 # The rules do not travel in DEF, so each stage that reads one sets them again.

@@ -59,7 +59,9 @@ set_clock_latency -[expr {$sram_advance + 0.07}] [get_pins -of_objects $srams -f
 # Build the trees
 # The cells' Liberty allows a fanout of 8, which binds every tree net.
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+release_spare_cells flops
 clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
+hold_spare_clusters
 
 # Count the port budgets from the tree
 set ::clock_tree_built 1

@@ -210,6 +210,16 @@ foreach {stage x0 x1} [list 1 $core_x0 [expr {$trace_x - $side_halo}] 2 [expr {$
     puts "floorplan: $count flops of raw-trace stage $stage fenced"
 }
 
+# Place and fix the spare clusters, where the configuration has them
+# They follow the scan swap and the tie repair, which build cells anew.
+if {[info exists spare_places]} {
+    source flow/spares.tcl
+    tie_spare_inputs
+    place_spare_clusters
+    buffer_spare_clocks
+    hold_spare_clusters
+}
+
 # Place the pins, or keep those of the layout that the configuration names
 if {[info exists pins_from]} {
     source flow/pins_kept.tcl

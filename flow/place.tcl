@@ -14,8 +14,10 @@ global_placement {*}$placement_options
 write_def $flow_dir/global_place.def
 
 # Stitch the chains and buffer the shift enable
+release_spare_cells all
 stitch_scan_chains
 buffer_scan_enable
+hold_spare_clusters
 
 # Buffer every port
 # Ports under case analysis are passed over by buffer_ports, so test_mode gets

@@ -22,6 +22,7 @@ read_db $eco_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 hold_port_buffers
+hold_spare_clusters
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
@@ -106,7 +107,7 @@ proc strengthen {label side cone} {
     foreach cell $cone {
         set name [get_full_name $cell]
         set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [dict exists $strengthened $name] || [$inst isDoNotTouch]} {
+        if {$inst eq "NULL" || [dict exists $strengthened $name] || [$inst isDoNotTouch] || [spare_cell $inst]} {
             continue
         }
         foreach pin [port_path_pins $cell $side] {

@@ -19,6 +19,7 @@ read_db $flow_dir/route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 hold_port_buffers
+hold_spare_clusters
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
@@ -196,7 +197,7 @@ report_slack "route recover: recovered by repair"
 proc free_cell {inst} {
     set master [$inst getMaster]
     expr {![$inst isDoNotTouch] && ![$master isBlock] && [$master getType] eq "CORE"
-        && ![string match sg13g2_tie* [$master getName]]}
+        && ![string match sg13g2_tie* [$master getName]] && ![spare_cell $inst]}
 }
 
 # Output pin of a cell and whether it keeps its setup margin and edge
@@ -397,6 +398,7 @@ foreach inst [$block getInsts] {
     }
 }
 hold_port_buffers
+hold_spare_clusters
 
 # List the changes and route the changed nets again
 set resized [dict create]

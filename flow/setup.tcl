@@ -15,6 +15,7 @@ read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 if {[info exists start_def]} {
     puts "setup: reading $start_def"
     read_def $start_def
+    hold_spare_clusters
 } else {
     puts "setup: reading $netlist"
     read_verilog $netlist
