@@ -96,7 +96,8 @@ runs/routed.png: build/stamps/routed-picture.sha256
 .PHONY: ci model-test cases bench mutants equivalence early floorplan-check eco-bench eco-mutants
 
 ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants \
-		grade-formal grade-products grade-early grade-equivalence power-bench power-mutants
+		grade-formal grade-products grade-early grade-equivalence power-bench power-mutants spare-bench \
+		spare-mutants survivors-bench
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -230,8 +231,8 @@ sram-cones:
 # OPEN leaves every miss on the pending list, FAIL and ERROR stop make.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-140
 
-signoff: signoff-1.0 signoff-1.1 signoff-140 signoff-1.3
-	@echo "signoff: releases 1.0, 1.1, 1.2 (the 140 MHz grade) and 1.3 passed"
+signoff: signoff-1.0 signoff-1.1 signoff-140 signoff-1.3 signoff-1.4
+	@echo "signoff: releases 1.0, 1.1, 1.2 (the 140 MHz grade), 1.3 and 1.4 passed"
 
 signoff-1.0: build/flow/hdm.gds
 	@mkdir -p build/signoff
@@ -1523,3 +1524,18 @@ runs/spare.png: build/stamps/spare-picture.sha256
 		| tee build/spare/eco/route_picture.log
 	convert build/spare/eco/routed.png -colors 32 -set comment "make spare-picture, from build/spare/eco/route.def" \
 		PNG8:$@
+
+# Schedule bench of release 1.3's surviving mutants
+# The locked bench runs with the checker of tests/schedule bound into the
+# design, without a mutant, with each survivor and with three controls, on
+# release 1.3 and on release 1.4.
+.PHONY: survivors-bench
+
+SCHEDULE_OUT ?= build/schedule
+
+survivors-bench: build/eco/src.done build/power/src.done build/spare/src.done
+	@mkdir -p $(SCHEDULE_OUT)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(POWER_SRC)/rtl --release 1.3 \
+		--out $(SCHEDULE_OUT)/1.3 2>&1 | tee $(SCHEDULE_OUT)/1.3.log
+	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(SPARE_SRC)/rtl --release 1.4 \
+		--out $(SCHEDULE_OUT)/1.4 2>&1 | tee $(SCHEDULE_OUT)/1.4.log

@@ -79,7 +79,15 @@ foreach sram $srams {
         set advance [expr {$interface - $arrival}]
         puts [format "cts: %s %s interface %.3f ns, SRAM clock %.3f ns, advance %.3f ns" \
             $name $corner $interface $arrival $advance]
-        if {$corner eq "slow" && abs($advance - $sram_advance) > $sram_advance_window} {
+        if {$corner ne "slow"} {
+            continue
+        }
+        if {[info exists sram_advance_range]} {
+            lassign $sram_advance_range low high
+            if {$advance < $low || $advance > $high} {
+                error "cts: $name is clocked [format %.3f $advance] ns ahead, outside $low to $high ns"
+            }
+        } elseif {abs($advance - $sram_advance) > $sram_advance_window} {
             error "cts: $name is clocked [format %.3f $advance] ns ahead, not $sram_advance"
         }
     }

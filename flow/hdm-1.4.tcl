@@ -68,5 +68,11 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_port_slew_ns 0.3
 
-# SRAM clock advance window, as for release 1.3
-set sram_advance_window 0.15
+# SRAM clock advance
+# The window is release 1.0's, 0.9 to 1.04 ns at the slow corner. With the
+# tree's skew bounded to 0.15 ns, asking for 0.9 ns left a trace SRAM of
+# lane 1 at 0.887 ns, and asking for 0.92 or 0.95 ns moved the whole tree
+# later or one state SRAM to 0.891 ns. Asking for 0.97 ns gave 0.946 to
+# 1.013 ns with 0.114 ns of skew in the tree.
+set sram_advance 0.97
+set sram_advance_range {0.9 1.04}

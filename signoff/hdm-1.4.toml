@@ -139,12 +139,6 @@ top = "hdm_tb"
 files = ["build/eco/src/tb/hdm_stream_checker.sv", "build/eco/src/tb/hdm_tb.sv"]
 plusargs = ["+test=arctan"]
 
-# Spare cells
-# A spare holds a constant by design until a metal change takes it into use.
-[[coverage.exclude]]
-module = "hdm_spare"
-reason = "spare cells: every input is on a tie cell and every flop is reset and loads a tie, so no bit toggles in function"
-
 # Release 1.0's routed layout, whose outline, pins and pin order release 1.4 keeps
 [frozen]
 start = "build/flow/route.def"
