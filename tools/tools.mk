@@ -44,3 +44,7 @@ SIMULATE_DUMP = -vcd
 # -max_skew bounds all skew of the tree, which the builder otherwise spends
 # on timing.
 SPARE_CTS_OPTIONS := -latency_as_skew -max_skew 0.15
+
+# Wire estimates of release 1.4's tree and routing stages, from the
+# extraction rules
+SPARE_ESTIMATE_RULES := tools/estimate_rules.tcl
