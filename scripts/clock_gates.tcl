@@ -40,6 +40,9 @@ if {[info exists ::env(GATES_SPEF)]} {
     puts "clock gates: estimating wires from the placement"
     set_wire_rc -signal -layers {Metal3 Metal2}
     set_wire_rc -clock -layers {Metal5 Metal4}
+    if {[info exists ::env(ESTIMATE_RULES)]} {
+        source $::env(ESTIMATE_RULES)
+    }
     estimate_parasitics -placement
 }
 set block [ord::get_db_block]
