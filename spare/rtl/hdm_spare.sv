@@ -21,14 +21,13 @@ module hdm_spare #(
         .L_LO (tie_low)
     );
 
-    // Scan flops
+    // Flops of the design's own master
     for (genvar index = 0; index < 4; index++) begin : flop
-        (* keep *) sg13g2_dfrbp_1 spare (
+        (* keep *) sg13g2_dfrbpq_1 spare (
             .CLK     (spare_clock),
             .D       (tie_low),
             .RESET_B (reset_n),
-            .Q       (),
-            .Q_N     ()
+            .Q       ()
         );
     end
 
@@ -107,12 +106,11 @@ module hdm_spare #(
     if (GATE) begin : group_gate
         logic enable;
 
-        (* keep *) sg13g2_dfrbp_1 enable_register (
+        (* keep *) sg13g2_dfrbpq_1 enable_register (
             .CLK     (parent_clock),
             .D       (tie_low),
             .RESET_B (reset_n),
-            .Q       (enable),
-            .Q_N     ()
+            .Q       (enable)
         );
 
         hdm_clock_gate gate (
