@@ -1247,7 +1247,8 @@ SPARE_PATCHES := $(sort $(wildcard spare/*.patch))
 SPARE_RTL := $(sort $(POWER_RTL:$(POWER_SRC)/%=$(SPARE_SRC)/%) $(SPARE_FILES:spare/%=$(SPARE_SRC)/%))
 SPARE_SDC := constraints/hdm_func.sdc
 SPARE_SETTINGS := flow/hdm-1.4.tcl
-SPARE_LAYOUT = SPARE_DIR=$(SPARE_DIR) FLOW_SETTINGS=$(SPARE_SETTINGS) CTS_OPTIONS="$(SPARE_CTS_OPTIONS)" $(LAYOUT)
+SPARE_LAYOUT = SPARE_DIR=$(SPARE_DIR) FLOW_SETTINGS=$(SPARE_SETTINGS) CTS_OPTIONS="$(SPARE_CTS_OPTIONS)" \
+	ESTIMATE_RULES=$(SPARE_ESTIMATE_RULES) $(LAYOUT)
 SPARE_NETLIST := $(SPARE_DIR)/synth/hdm.v
 SPARE_FLOW := $(SPARE_DIR)/flow
 SPARE_RECOVER := $(SPARE_DIR)/recover
@@ -1301,11 +1302,11 @@ $(SPARE_STAMPS)-place.sha256: $(SPARE_FLOW)/floorplan.def $(SPARE_SDC) flow/conf
 	$(stamp)
 
 $(SPARE_STAMPS)-cts.sha256: $(SPARE_FLOW)/place.def $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) \
-		flow/corners.tcl flow/cts.tcl tools/tools.mk FORCE
+		flow/corners.tcl flow/cts.tcl tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
 	$(stamp)
 
 $(SPARE_STAMPS)-route.sha256: $(SPARE_FLOW)/cts.def $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) \
-		flow/corners.tcl flow/route.tcl tools/tools.mk FORCE
+		flow/corners.tcl flow/route.tcl tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
 	$(stamp)
 
 $(SPARE_STAMPS)-recover.sha256: $(SPARE_FLOW)/route.def $(SPARE_SDC) flow/config.tcl $(SPARE_SETTINGS) \
@@ -1395,7 +1396,7 @@ SPARE_OWN := build/own/$(subst -,/,$(SPARE_NAME))
 SPARE_PARASITICS ?= $(SPARE_SIGNOFF_OUT)/parasitics
 
 spare-checks: spare-scan-sim spare-reset-sim spare-layout-figures spare-tm2-check spare-arctan-gates \
-		spare-timing-paths spare-port-paths spare-sram-sides spare-clock-gates
+		spare-timing-paths spare-port-paths spare-sram-sides spare-clock-gates spare-report spare-reach
 	@echo "spare-checks: $(words $^) passed, 0 failed"
 
 spare-scan-sim:
@@ -1459,6 +1460,25 @@ spare-clock-gates:
 	LAYOUT="$(LAYOUT)" python3 -u scripts/clock_gates.py --db $(SPARE_FINAL)/route.odb \
 		--spef $(SPARE_FINAL)/route.spef --constraints constraints/hdm --out $(SPARE_OWN)/clock_gates 2>&1 \
 		| tee $(SPARE_OWN)/clock_gates.log
+
+# Spare cells of release 1.4
+# The report compares every cluster of the final routed layout with the
+# RTL's group, gate and parent tables and the settings' places, and the
+# damaged copies of the layout must each fail it. The reach tables give the
+# distance from each unit's logic to the clusters and the spare flops.
+.PHONY: spare-report spare-reach
+
+spare-report: build/spare/src.done
+	@mkdir -p $(SPARE_OWN)
+	python3 -u scripts/spare_report.py --def $(SPARE_FINAL)/route.def --rtl $(SPARE_SRC)/rtl/hdm.sv \
+		--settings $(SPARE_SETTINGS) --out $(SPARE_OWN)/spare_report.txt
+	python3 -u scripts/spare_report.py --def $(SPARE_FINAL)/route.def --rtl $(SPARE_SRC)/rtl/hdm.sv \
+		--settings $(SPARE_SETTINGS) --damage all --out $(SPARE_OWN)/spare_damage.txt
+
+spare-reach: build/spare/src.done
+	@mkdir -p $(SPARE_OWN)
+	python3 -u scripts/spare_reach.py --def $(SPARE_FINAL)/route.def --rtl $(SPARE_SRC)/rtl/hdm.sv \
+		--out $(SPARE_OWN)/spare_reach.txt
 
 # Hand-off views of release 1.4
 # Built and checked as release 1.3's. The pin order must equal release 1.0's

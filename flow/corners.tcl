@@ -39,6 +39,11 @@ set_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antenn
 set_wire_rc -signal -layers {Metal3 Metal2}
 set_wire_rc -clock -layers {Metal5 Metal4}
 
+# Estimate wires as the extraction will, where the build names a hook for it
+if {[info exists ::env(ESTIMATE_RULES)]} {
+    source $::env(ESTIMATE_RULES)
+}
+
 # Report setup and hold by corner
 proc report_corners {stage} {
     foreach corner {slow fast} {

@@ -68,6 +68,100 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
+# Trim the SRAM clock branches into the window, where the configuration
+# gives one
+# The builder makes each branch in steps of a buffer level, and with its skew
+# bounded a step can leave the two SRAMs of a leaf outside the window. The
+# leaf buffer that drives their clock pins then takes the drive that brings
+# both nearest the window's centre. Where no drive brings them in, a late
+# pair is taken off its leaf onto the net above, and an early pair gets a
+# buffer in front of its pins, sized the same way. Drive 1 is left out, since
+# the SRAM clock pins need a sharp edge.
+proc leaf_spread {interfaces} {
+    lassign $::sram_advance_range low high
+    set centre [expr {($low + $high) / 2.0}]
+    set worst 0.0
+    set sum 0.0
+    set inside 1
+    foreach {pin interface} $interfaces {
+        set advance [expr {$interface - [clock_arrival $pin slow]}]
+        set worst [expr {max($worst, abs($advance - $centre))}]
+        set sum [expr {$sum + $advance - $centre}]
+        if {$advance < $low || $advance > $high} {
+            set inside 0
+        }
+    }
+    list $inside $worst [expr {$sum > 0 ? "early" : "late"}]
+}
+
+proc size_leaf {leaf interfaces} {
+    set best ""
+    foreach drive {2 4 8 16} {
+        replace_cell $leaf sg13g2_buf_$drive
+        estimate_parasitics -placement
+        lassign [leaf_spread $interfaces] inside worst
+        if {$best eq "" || $inside > [lindex $best 1]
+                || ($inside == [lindex $best 1] && $worst < [lindex $best 2])} {
+            set best [list $drive $inside $worst]
+        }
+    }
+    replace_cell $leaf sg13g2_buf_[lindex $best 0]
+    estimate_parasitics -placement
+    return $best
+}
+
+if {[info exists sram_advance_range]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves [dict create]
+    foreach sram $srams {
+        set pin [get_pins -of_objects $sram -filter "name == A_CLK"]
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin [interface_arrival $sram slow]
+    }
+    set trims 0
+    dict for {net interfaces} $leaves {
+        if {[lindex [leaf_spread $interfaces] 0]} {
+            continue
+        }
+        incr trims
+        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+        set leaf_name [get_full_name $leaf]
+        lassign [size_leaf $leaf $interfaces] drive inside worst
+        puts [format "cts: SRAM clock leaf %s sized to sg13g2_buf_%d, %.3f ns from the centre" $leaf_name $drive $worst]
+        if {$inside} {
+            continue
+        }
+        if {[lindex [leaf_spread $interfaces] 2] eq "late"} {
+            set leaf_inst [$block findInst $leaf_name]
+            set above [[$leaf_inst findITerm A] getNet]
+            set below [[$leaf_inst findITerm X] getNet]
+            if {[llength [$below getITerms]] != [llength $interfaces] / 2 + 1} {
+                error "cts: $leaf_name drives more than its SRAM clock pins"
+            }
+            foreach iterm [$below getITerms] {
+                if {[$iterm getInst] ne $leaf_inst} {
+                    $iterm disconnect
+                    $iterm connect $above
+                }
+            }
+            odb::dbInst_destroy $leaf_inst
+            odb::dbNet_destroy $below
+            estimate_parasitics -placement
+            lassign [leaf_spread $interfaces] inside worst
+            puts [format "cts: SRAM clock leaf %s taken out, %.3f ns from the centre" $leaf_name $worst]
+        } else {
+            lassign [[$block findInst $leaf_name] getLocation] x y
+            set trim [insert_buffer -net $net -buffer_cell sg13g2_buf_2 -buffer_name sram_clock_trim_$trims \
+                -net_name sram_clock_trim_net_$trims -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+            estimate_parasitics -placement
+            lassign [size_leaf $trim $interfaces] drive inside worst
+            puts [format "cts: SRAM clock trim buffer %s, sg13g2_buf_%d, %.3f ns from the centre" \
+                [get_full_name $trim] $drive $worst]
+        }
+    }
+    puts "cts: $trims SRAM clock leaves trimmed"
+}
+
 # Check the advance of each SRAM clock
 # A tree that gives the SRAMs no branch of their own leaves the pins timed as
 # ideal, which shows here as an advance far from the one asked for.

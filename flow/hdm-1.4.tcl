@@ -67,12 +67,14 @@ set eco_dir $spare_dir/eco
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_port_slew_ns 0.3
+set eco_hold_misses_only 1
 
 # SRAM clock advance
 # The window is release 1.0's, 0.9 to 1.04 ns at the slow corner. With the
-# tree's skew bounded to 0.15 ns, asking for 0.9 ns left a trace SRAM of
-# lane 1 at 0.887 ns, and asking for 0.92 or 0.95 ns moved the whole tree
-# later or one state SRAM to 0.891 ns. Asking for 0.97 ns gave 0.946 to
-# 1.013 ns with 0.114 ns of skew in the tree.
-set sram_advance 0.97
+# tree's skew bounded to 0.15 ns, the advance that the builder gives lies
+# within about 0.16 ns around the latency asked, centred 0.02 ns below it:
+# over five tree stages of two placements it came out 0.09 ns short to
+# 0.07 ns long. The builder is therefore asked for 0.99 ns (0.92 ns and the
+# 0.07 ns that the tree stage adds), 0.02 ns above the window's centre.
+set sram_advance 0.92
 set sram_advance_range {0.9 1.04}

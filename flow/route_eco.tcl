@@ -161,7 +161,25 @@ puts "route eco: [dict size $strengthened] cells on port and stall paths strengt
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+
+# Repair hold where the configuration asks only at ends that miss the margin
+# Hold repair pads ends that meet the margin narrowly, which costs cells and
+# power where nothing fails, so it runs only when an end at either corner has
+# fallen below the margin.
+set hold_worst ""
+foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$hold_worst eq "" || $slack < $hold_worst} {
+            set hold_worst $slack
+        }
+    }
+}
+if {![info exists eco_hold_misses_only] || !$eco_hold_misses_only || $hold_worst < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+} else {
+    puts [format "route eco: worst hold slack %.3f ns meets the margin, no hold repair" $hold_worst]
+}
 detailed_placement
 check_placement
 
