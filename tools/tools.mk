@@ -42,8 +42,10 @@ SIMULATE_DUMP = -vcd
 
 # Clock tree options of release 1.4
 # -max_skew bounds all skew of the tree, which the builder otherwise spends
-# on timing.
-SPARE_CTS_OPTIONS := -latency_as_skew -max_skew 0.15
+# on timing. A bound of 0.15 ns or less gave 0.212 ns of skew in the routed
+# layout but doubled the clock buffers' power, 51.17 mW in all against the
+# limit of 49.5 mW, so the bound is 0.2 ns, which the tree meets as built.
+SPARE_CTS_OPTIONS := -latency_as_skew -max_skew 0.2
 
 # Wire estimates of release 1.4's tree and routing stages, from the
 # extraction rules
