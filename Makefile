@@ -1532,17 +1532,18 @@ $(SPARE_HANDOFF)/hdm.lef: $(SPARE_STAMPS)-handoff.sha256
 	python3 scripts/pin_order.py $(SPARE_FINAL)/route.def $(SPARE_HANDOFF)/hdm_pin_order.txt
 
 # Picture of release 1.4's routed layout, with the spare clusters marked
+# KLayout draws the GDS with every cluster's box on a marker layer.
+PYTHON_EXE ?= python3
 .PHONY: spare-picture
 spare-picture: runs/spare.png
 
-build/stamps/spare-picture.sha256: build/spare/eco/route.def flow/route_picture.tcl $(SPARE_SETTINGS) \
-		tools/tools.mk FORCE
+build/stamps/spare-picture.sha256: build/spare/eco/hdm.gds build/spare/eco/route.def scripts/spare_picture.py FORCE
 	$(stamp)
 
 runs/spare.png: build/stamps/spare-picture.sha256
-	SPARE_DIR=build/spare FLOW_SETTINGS=$(SPARE_SETTINGS) $(PICTURE) flow/route_picture.tcl 2>&1 \
-		| tee build/spare/eco/route_picture.log
-	convert build/spare/eco/routed.png -colors 32 -set comment "make spare-picture, from build/spare/eco/route.def" \
+	$(PYTHON_EXE) scripts/spare_picture.py --gds build/spare/eco/hdm.gds --def build/spare/eco/route.def \
+		--out build/spare/eco/spare.png 2>&1 | tee build/spare/eco/spare_picture.log
+	convert build/spare/eco/spare.png -colors 32 -set comment "make spare-picture, from build/spare/eco/hdm.gds" \
 		PNG8:$@
 
 # Schedule bench of release 1.3's surviving mutants

@@ -41,6 +41,20 @@ hdm-1.3,setup_slack_ns,0.379555
 hdm-1.3,synth_cells,29928
 hdm-1.3,timed_endpoints,39062
 hdm-1.3,wire_length_um,2.75547e+06
+hdm-1.4,bench_block_cycles,2086
+hdm-1.4,cell_area_um2,762522
+hdm-1.4,core_area_um2,3.64796e+06
+hdm-1.4,die_area_um2,3.73368e+06
+hdm-1.4,excepted_endpoints,11606
+hdm-1.4,exceptions,16
+hdm-1.4,hold_slack_ns,0.076931
+hdm-1.4,max_delays_ns,33.333
+hdm-1.4,period_ns,8.333
+hdm-1.4,power_mw,49.345
+hdm-1.4,setup_slack_ns,0.360718
+hdm-1.4,synth_cells,31287
+hdm-1.4,timed_endpoints,40128
+hdm-1.4,wire_length_um,2.82488e+06
 hdm-140,bench_block_cycles,2093
 hdm-140,cell_area_um2,827337
 hdm-140,core_area_um2,3.64796e+06

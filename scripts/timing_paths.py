@@ -293,6 +293,7 @@ class Session:
         self.corner = corner
         self.inputs = []
         self.unannotated = []
+        self.unconnected = []
         self.buffer_cells = set()
         self.worst = {}
         self.reports = {}
@@ -335,6 +336,8 @@ def read_records(path, mode, corner):
             session.inputs.append((words[1], words[2]))
         elif kind == "unannotated" and len(words) == 3:
             session.unannotated.append((words[1], words[2]))
+        elif kind == "unconnected" and len(words) == 3:
+            session.unconnected.append((words[1], words[2]))
         elif kind == "buffer_cell" and len(words) == 2:
             session.buffer_cells.add(words[1])
         elif re.fullmatch(rf"worst slack (max|min) {NUMBER}", line):
@@ -770,6 +773,9 @@ def main():
             for pin, cell in session.unannotated:
                 if cell not in TIE_CELLS:
                     problems.append(f"{mode} {corner}: driver {pin} ({cell}) has no extracted wire")
+            if session.unconnected:
+                print(f"timing paths: {mode} {corner}: {len(session.unconnected)} outputs drive no net, "
+                      f"such as {session.unconnected[0][0]}, and have no wire to extract")
             for side in ("max", "min"):
                 if side in session.worst:
                     log(f"timing paths: {mode} {corner} worst {'setup' if side == 'max' else 'hold'} slack "

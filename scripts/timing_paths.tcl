@@ -60,6 +60,14 @@ foreach line [split $text \n] {
     }
     set pin [sta::find_pin $name]
     set cell [expr {$pin eq "NULL" ? "unknown" : [get_property [get_cells -of_objects $pin] ref_name]}]
+    if {$pin ne "NULL"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] == 1
+                && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+            record unconnected $name $cell
+            continue
+        }
+    }
     record unannotated $name $cell
 }
 
