@@ -6,8 +6,9 @@ concrete cases through it: ordinary operation, limits, errors and mode
 changes, and timing budgets. A second reading of the plan added cases C1 to
 C5. The plan of release 1.1, the normalized arctangent input made as a
 functional ECO, was reviewed in the same way and added cases E1 to E3, and
-the plan of the 140 MHz grade added cases G1 to G4, and the plan of release
-1.3, the power-recovered block, added cases P1 to P4. Each
+the plan of the 140 MHz grade added cases G1 to G4, the plan of release
+1.3, the power-recovered block, added cases P1 to P4, and the plan of release
+1.4, the block with spare cells, added cases S1 to S5. Each
 row gives the failing case, its severity, the fix that is now in the
 specification, and the testbench run (``+test=NAME``) or flow run that covers
 it.
@@ -268,3 +269,65 @@ it.
        this release.
      - the ``core_reset``, ``fabric_reset`` and ``reset_length`` runs,
        ``make power-reset-sim`` and ``make power-scan-sim``
+   * - S1
+     - A spare gate whose enable is on a tie-low cell stops the spares' clock
+       in the timer in every mode, since the test pin does not lift the
+       constant. The place stage's count of flops on the two clocks then
+       differs from the count swapped, the spares are unclocked register
+       pins, their shift links go untimed and the tree has no branch to them.
+     - serious
+     - Each spare gate takes its enable from a register reset to 0 with its
+       data input on a tie-low cell, on the gate's parent clock and in a
+       chain. Its test enable is ``scan_en``. A gated net of ten registers or
+       fewer gets a buffer.
+     - the place stage's checks (``make spare-place``: 238 spare flops on
+       ``core_clk``, 9 on ``fabric_clk``, none unclocked, ``check_setup``
+       clean), ``make spare-clock-gates`` (every spare gate with its tree)
+       and ``make spare-scan-sim``
+   * - S2
+     - The floorplan's tie repair and the scan swap build cells anew, so
+       clusters placed before them lose their flops and ties to global
+       placement, and the recovery stage shrinks any cell with slack to
+       spare, so the drive-4 buffer would go to drive 1.
+     - serious
+     - Clusters are placed and fixed after the scan swap and the tie repair,
+       with every spare input moved to a tie of its own named into its
+       cluster. Every stage that reads a database holds them again, and the
+       recovery and the timing ECO pass them over by name.
+     - ``make spare-report`` on the final layout: every cluster's cells,
+       drives, places, ties, clocks, resets and chain links against the
+       plan, with damaged copies that it must fail
+   * - S3
+     - The skew measure aimed at gates that did not set the extremes, and
+       moving or holding every gate overflowed the global routes in three
+       layouts of release 1.3.
+     - serious
+     - The tree builder's skew is bounded, and the SRAM clock advance is
+       checked against release 1.0's window at the tree stage. No gate is
+       moved by hand. Each spare gate clocks only neighbouring clusters.
+     - the tree stage's skew of each layout and the clock-tree report at
+       both corners (``runs/spare-closing.rst``)
+   * - S4
+     - The sequencer and the framer's core side hold never-stalled state, but
+       the plan gave them only stalled spare flops, which a change to the
+       stall condition or the FIFO's reserve would take and then hang the
+       block.
+     - moderate
+     - A group of four clusters beside the stall register and one of two
+       clusters beside the FIFO's write side run from the ungated
+       ``core_clk``.
+     - ``make spare-reach``: the rows of the sequencer and the FIFO's write
+       side, with ungated and stalled spares counted apart
+   * - S5
+     - The sign-off bench drives only the block's ports and cannot see the
+       signals of release 1.3's three unproved survivors, and an extra bench
+       does not count at a release. A spare module with outputs could add
+       survivors to a draw that passed at exactly 26 of 30.
+     - plan error
+     - A schedule bench of the project's own binds rules of the SRAM access
+       schedule, the group buffer's load cycle and the clock gates into the
+       design. The spare module holds only kit cells, so the mutant draw has
+       no point in it.
+     - ``make survivors-bench`` on releases 1.3 and 1.4 (the design passes,
+       each survivor and three controls are caught) and ``make
+       spare-mutants`` (the same draw and verdicts as release 1.3's)

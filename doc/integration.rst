@@ -169,6 +169,56 @@ the slow corner and 0.59 to 0.63 ns at the fast one. The other figures on
 this page are release 1.0's and hold for the grade where they concern the
 outline, pins and grid.
 
+Release 1.4, the ECO-ready block
+--------------------------------
+
+Release 1.4 takes release 1.3's place in new chips, at the same 120 MHz and
+with the same function and ports, and carries 57 clusters of spare cells for
+a later metal-only change. It has release 1.0's outline, pins and pin order
+and a new layout. ``make spare-handoff`` builds its views into
+``build/spare/handoff/`` and checks them as release 1.3's are checked,
+against release 1.4's layout and its sign-off run X3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against release 1.3
+   * - ``hdm.gds``, ``hdm.v``
+     - replace: a new layout, with the spare cells in the netlist
+   * - ``hdm.lef``
+     - replace: the outline, pins, layers and obstructions are release
+       1.0's, and only the pins' antenna figures differ from release 1.0's
+   * - ``hdm_slow.lib``, ``hdm_fast.lib``, ``hdm_shift_slow.lib``,
+       ``hdm_shift_fast.lib`` and their ``.latency`` files
+     - replace: written from release 1.4's layout, whose clock tree is new
+   * - ``hdm_slow.spef``, ``hdm_fast.spef``
+     - replace
+   * - ``hdm_func.sdc``, ``hdm_shift.sdc``
+     - replace: the constraints are release 1.3's, written again with the
+       new layout's views
+   * - ``hdm_pin_order.txt``
+     - keep: equal to release 1.0's
+
+The port budgets count from 1.979 ns at the slow corner and 0.826 ns at the
+fast one on ``core_clk``, and from 1.157 ns and 0.506 ns on ``fabric_clk``.
+The functional views are at most 16 ps optimistic against sign-off (run X3,
+``scan_out[0]`` output hold at the slow corner). The shift views are 84 ps
+optimistic at the slow corner and 35 ps at the fast corner on
+``fabric_rst_n``, whose bound ignores clock latency and whose worst end is
+now on ``core_clk``, so the hand-off check fails on that port. The slack
+there is 16.4 ns. Power at the workload is 49.35 mW at the typical corner,
+leakage 62.30 uW at the slow corner and the static IR drop 0.141% (run X3).
+The core clock's insertion delay is 1.783 to 2.053 ns at the slow corner,
+1.905 ns on average with 0.270 ns of skew, and 0.766 to 0.981 ns at the fast
+corner. The SRAM clocks lead their interface registers by 0.93 to 1.07 ns at
+the slow corner. A chip that balances its clock to release 1.3's insertion
+delay must balance it to release 1.4's ``.latency`` files instead.
+
+A metal-only change of release 1.4 keeps its cells, places and fill, so its
+abstract, pin order and outline stay, and its views are written again from
+the changed layout.
+
 Release 1.3, the power-recovered block
 --------------------------------------
 

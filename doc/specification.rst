@@ -448,3 +448,15 @@ clock gates by enable, and its power at the workload is to be at most
 63.3 mW at the typical corner. Its clock gates, their timing and the
 implementation are given in the document Release 1.3, the power-recovered
 block, and it has its own sign-off configuration, ``hdm-1.3``.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's 120 MHz block laid out again with 57 clusters of
+spare cells, so that the next functional change can be made in metal alone.
+It has release 1.3's function, RTL, ports, formats, latencies, schedules,
+clock gates and stall, and release 1.0's outline, pins and pin order. Its
+power at the workload is to be at most 49.5 mW at the typical corner. The
+spare plan, the spare clocks and how a change takes a spare into use are
+given in the document Release 1.4, the ECO-ready block, and it has its own
+sign-off configuration, ``hdm-1.4``.

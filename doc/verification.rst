@@ -412,8 +412,9 @@ kit's model starts no access on ``A_MEN`` alone. It then writes the ingest's
 held address and data again in every cycle, and lane 1's next beat at that
 address overwrites what it wrote. Its proof needs the SRAM's contents, the
 ingest's beat order and the bank hand-over. These two mutants and the
-conditional proof stand as open rows in ``tb/pending``. Sign-off still counts
-all seven mutants as survivors, and its mutant check passes with them.
+conditional proof stood as open rows in ``tb/pending`` until the schedule
+bench of release 1.4 caught all three (section Release 1.4). Sign-off still
+counts all seven mutants as survivors, and its mutant check passes with them.
 
 Own checks of release 1.3, run by ``make signoff`` after its sign-off:
 
@@ -440,6 +441,151 @@ Own checks of release 1.3, run by ``make signoff`` after its sign-off:
    * - the surviving mutants above
      - ``power-formal``
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's RTL with the spare module and its 57 clusters in
+the top, so it is verified with release 1.1's testbench, model and vectors as
+release 1.3 is. Every run passes on release 1.4's RTL and, in sign-off, on its
+synthesized and routed netlists, and the workload takes 2,086 block cycles.
+The spare module holds only kit cells, whose inputs are on tie cells, so the
+mutant draw has no point in it. Sign-off drew the same 50 mutants with the
+same verdicts as on release 1.3 (``make spare-mutants``), and its coverage
+counts no point in the spares. Equivalence matches every spare flop by name,
+and the structure check finds no constant output, since every spare output
+is open. The spare stall copies of the top are ordinary registers, covered
+by every run.
+
+The place stage checks that every spare flop is among the registers of its
+clock (238 on ``core_clk`` and 9 on ``fabric_clk``) and that ``check_setup``
+finds no unclocked pin, so the spare gates' enable registers keep the clock
+alive in the timer. ``make spare-report`` compares every cluster of the final
+layout with the plan: its cells and drives, its place and fixed status, a tie
+of its own on every input, the gate and parent clock of every flop, each
+gate's enable register, every flop's reset and its links in the chain. It
+was seen to fail on eight damaged copies of the layout (a moved cluster, a
+buffer of drive 1, a flop on another group's gate, a missing tie, a cell no
+longer fixed, a gate on the wrong parent clock, a flop on the wrong reset and
+an open shift input). ``make spare-scan-sim`` shifts through all eight chains
+with every spare flop and gate in them.
+
+Schedule bench
+~~~~~~~~~~~~~~
+
+The testbench drives only the block's ports, so three of release 1.3's
+survivors escape it: the trace SRAM enable, the group-buffer load enable and
+the previous-phase gate's test enable. The schedule bench catches them inside
+the block. It runs the same testbench, unchanged, with a checker of its own
+that ``tests/schedule`` binds into the design. The checker states the rules
+of the specification (sections Memories and schedules, Pipeline and Stall)
+and of the document Release 1.3, the power-recovered block (section Clock
+gates). It takes the schedule from the sequencer's and the ingest's outputs
+and keeps its own copy of the stall register and of the bank owner. Each
+failed rule prints a line and raises an error. The first five failures of a
+rule are printed in full, and a tally at the end of the run counts all
+checks and failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What it checks
+   * - ``sram_schedule``
+     - ``A_MEN`` of each SRAM is high only in a cycle with an access for it.
+       For a trace SRAM that is the ingest's write into its bank for its
+       lane, or its lane's read one processing cycle after the sequencer's
+       request while the processing side owns the bank. For a state SRAM it
+       is the read slot or the write slot.
+   * - ``sram_stall``
+     - no processing-side SRAM access while the stall register is set
+   * - ``sram_access``
+     - every scheduled access takes place, with its direction and address
+   * - ``buffer_enable``
+     - in every processing cycle, the load enable of each buffer word of
+       both lanes is high exactly in the word's load cycle. That is the
+       cycle after its read data is registered at the pins, for the word of
+       its shot in buffer r mod 2 of round r.
+   * - ``buffer_clock``
+     - a buffer word's gated clock pulses only in its load cycle
+   * - ``gate_test_enable``
+     - while ``scan_en`` is low, pin ``SCE`` of every clock gate is low
+   * - ``gate_enable``
+     - while ``scan_en`` is low, a gated clock pulses only with its enable
+       high
+
+``scripts/schedule_bench.py`` runs the thirteen runs of the main and extra
+benches on a release's RTL. The design must pass every run with no rule
+failure and no rule left unchecked. It then runs each mutant in all thirteen
+runs, and each of three controls in the ``workload`` run. A control is a
+mutant of the same kind on another instance, which a rule of that kind must
+catch. The script also checks that its log parser refuses cut and
+incomplete logs. A missing file, an unparsed log or a mutant that no run
+catches fails it. ``make survivors-bench`` runs it on release 1.3 and on
+release 1.4, and it fails when release 1.4's sources have not been built.
+
+A mutant is applied by force under a plusarg, so the RTL stays unchanged.
+The simulator merges a port with the net that drives it, so the bench cannot
+force a single pin. For the SRAM mutant it forces the wrapper's enable net
+and holds ``A_REN`` at its own value. For the gate mutant it holds the
+gate's latch open, which is what a stuck ``SCE`` does. Pin ``SCE`` itself
+stays low in that case, so ``gate_test_enable`` does not see the forced
+mutant and ``gate_enable`` catches it. In RTL every gate's ``SCE`` is the
+``scan_en`` net, so ``gate_test_enable`` can fail only in a netlist or
+after a change that drives a gate's test enable from something else.
+
+The results below come from ``make survivors-bench`` and are the same for
+release 1.3 and release 1.4. The testbench passes every run with each
+mutant, as sign-off found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Runs that catch it
+     - Rules that fail
+   * - design without a mutant
+     - none, all thirteen pass with no rule failure
+     -
+   * - mutant 9, ``A_MEN`` of T[1][0] stuck at 1
+     - all thirteen
+     - ``sram_stall`` and ``sram_schedule``
+   * - mutant 106, group select of lane 1's word 0 of buffer 0 stuck at 1
+     - eight, with ``workload`` and both ``backpressure`` runs
+     - ``buffer_enable`` and ``buffer_clock``
+   * - mutant 10, ``SCE`` of lane 1's previous-phase gate stuck at 1
+     - all thirteen
+     - ``gate_enable``
+   * - control, ``A_MEN`` of S[0][b] stuck at 1
+     - ``workload``
+     - ``sram_stall``, ``sram_schedule`` and ``sram_access``
+   * - control, group select of lane 0's word 3 of buffer 1 stuck at 1
+     - ``workload``
+     - ``buffer_enable`` and ``buffer_clock``
+   * - control, latch of lane 0's window-sum gate held open
+     - ``workload``
+     - ``gate_enable``
+
+The five runs that miss mutant 106 (``saturation``, ``core_reset``,
+``reset_length``, ``raw_pipe`` and ``arctan``) run at N = 8. There each lane
+has one round per block and loads only buffer 0, so the wrong load never
+happens.
+
+The rules have limits that you should know. The read and write slots come
+from the sequencer's outputs, so the bench does not check the sequencer's
+own timing. A state SRAM's write in a write slot is accepted whether it is
+an ordinary write or the new phase, and the bench does not follow the phase
+from the arctangent. The mapping of round r to buffer r mod 2 is the lanes'
+sample select, which the specification does not state.
+
+Own checks of release 1.4, run by ``make signoff`` after its sign-off, are
+those of release 1.3 (``spare-scan-sim``, ``spare-reset-sim``,
+``spare-layout-figures``, ``spare-tm2-check``, ``spare-port-paths``,
+``spare-sram-sides``, ``spare-clock-gates``, ``spare-arctan-gates`` and
+``spare-timing-paths``) and the spare report and reach tables
+(``spare-report``, ``spare-reach``). The formal proofs of release 1.3's other
+survivors (``make power-formal``) hold for release 1.4, whose unit files are
+release 1.3's byte for byte.
+
 Known gaps
 ----------
 
@@ -452,9 +598,10 @@ Known gaps
   reset rule was not decided: the search gave no answer in 15 minutes on
   either engine. The grade's arithmetic is release 1.1's, whose control
   reaches them.
-- Release 1.3's group-buffer and trace SRAM mutants are not proved
-  unobservable, and its previous-phase mutant is proved only under
-  assumptions on the sequencer's and state store's schedule.
+- Release 1.3's group-buffer, trace SRAM and previous-phase mutants are
+  caught by the schedule bench, which forces the gate mutant on the gate's
+  latch, not on its ``SCE`` pin, and takes the read and write slots from the
+  sequencer's outputs.
 - The power figure comes from a simulation without cell delays, so glitches
   are left out. No measure of release 1.3 adds logic depth to a data path,
   but the enables of the ingest's gates now end at a latch.

@@ -300,3 +300,55 @@ failing paths, the diagnosis and the fix of each run.
      - 726,807
      - ``release-1.3.rst``; same layouts as S5, E2, G4 and W2, routed DEFs
        identical
+   * - X0
+     - ad19090
+     - release 1.4's RTL with spare flops ``sg13g2_dfrbp_1``, tree skew
+       bounded to 0.15 ns; global routes overflowed by one Metal1 track at
+       a state SRAM's corner
+     - +0.377 (placement)
+     - +3.381 (placement)
+     - 0
+     - not routed
+     - 1
+     - not routed
+     - not read
+     - ``spare-closing.rst``
+   * - X1
+     - 779ebda without the estimate hook
+     - spare flops of the design's own master, SRAM clock leaves trimmed,
+       recovery and timing ECO; skew 0.332 ns routed, 799 hold buffers in
+       recovery
+     - +0.262
+     - not read
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - not read
+     - ``spare-closing.rst``
+   * - X2
+     - 779ebda
+     - estimates that foretell extraction at the tree and routing stages;
+       full sign-off, FAIL on the power goal, 51.17 mW; skew 0.212 ns
+     - +0.367
+     - not read
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 768,920
+     - ``spare-closing.rst``
+   * - X3
+     - edd975a
+     - the tree's skew bound raised to 0.2 ns; full sign-off with
+       ``--record``, PASS, 49.35 mW; skew 0.270 ns
+     - +0.361
+     - +3.095
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 762,522
+     - ``spare-closing.rst``, ``signoff-1.4.txt``, ``spare-paths.rst``,
+       ``spare-stall.rst``, ``spare-clocks.txt``, ``spare-report.txt``,
+       ``spare-reach.txt``
