@@ -213,7 +213,10 @@ ps at the fast corner on ``fabric_rst_n``, whose reset bound is a
 read-reset synchronizer on ``core_clk``, 0.08 ns behind the recovery end on
 ``fabric_clk`` that was worst in release 1.3, and a Liberty view counts each
 clock's latency into its arcs, so the core-clock end hides behind the
-fabric-clock arc. The slack is 16.4 ns. The item stands open in
+fabric-clock arc. The slack is 16.4 ns. ``make spare-handoff-damage``
+fails with it, since its intact copy fails the same check, although each of
+its 15 damaged Liberty copies fails with the faults of its damage beside
+the four faults of that port. The item stands open in
 ``tb/pending``, and the layout was not changed for it.
 
 Spares
