@@ -352,3 +352,17 @@ failing paths, the diagnosis and the fix of each run.
      - ``spare-closing.rst``, ``signoff-1.4.txt``, ``spare-paths.rst``,
        ``spare-stall.rst``, ``spare-clocks.txt``, ``spare-report.txt``,
        ``spare-reach.txt``
+   * - Release 1.4
+     - 9918f81
+     - the sign-off of all five configurations, the hand-off builds and
+       ``signoff run --release`` on all five from a clean checkout, all
+       PASS but the open hand-off check of ``fabric_rst_n``
+     - +0.361
+     - +3.095
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 762,522
+     - ``release-1.4.rst``; same layouts as S5, E2, G4, W2 and X3, routed
+       DEFs identical
