@@ -116,7 +116,7 @@ the clusters in the RTL.
 Spare clocks
 ------------
 
-The flops of a group of two to five neighbouring clusters, each within about
+The flops of a group of one to five neighbouring clusters, each within about
 300 um of the group's gate, share one spare clock gate. A group takes its
 parent clock from its region: ``core_clk`` in the ingest, the raw-trace
 pipe and the never-stalled control, ``fabric_clk`` on the framer's fabric
