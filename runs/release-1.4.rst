@@ -37,8 +37,10 @@ on a content stamp that both rewrote. ``make signoff-1.1`` ran again alone.
        record within its bounds), own checks 11 passed
      - 45 min
    * - ``make signoff-1.1``, alone
-     - still running when this record was written
-     - 
+     - ``SIGNOFF PASS`` (31 checks); its own checks (``eco-checks``) were
+       still running when this record was written, and ``eco-handoff`` was
+       not run again, so release 1.1's views were not checked in this run
+     - 46 min for the sign-off
    * - ``make handoff grade-handoff power-handoff``
      - ``handoff: PASS``, ``grade-handoff: PASS``, ``power-handoff: PASS``
      - 3 min 7 s
@@ -68,6 +70,8 @@ The verdict lines:
    SIGNOFF PASS hdm-140: 31 passed; not applicable: rebuilt, levels, faults
    grade-checks: 12 passed, 0 failed
    make: *** [Makefile:245: signoff-1.1] Error 137
+   $ make signoff-1.1
+   SIGNOFF PASS hdm-1.1: 31 passed; not applicable: rebuilt, levels, faults
    $ make signoff-1.4
    SIGNOFF PASS hdm-1.4: 31 passed; not applicable: rebuilt, levels, faults
    spare-checks: 11 passed, 0 failed
