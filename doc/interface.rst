@@ -441,6 +441,43 @@ status response takes the parser's counters from the cycle in which the
 read's header was accepted, and the cut-frame count from the cycle in which
 the response entered the FIFO.
 
+Status header from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 on, the status response header carries an interface
+revision and a restart flag. Releases 1.0 to 1.4 send 0 in ``[23:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[23:16]``
+     - interface revision, 1 from release 1.5 on
+   * - ``[15:1]``
+     - 0
+   * - ``[0]``
+     - restarted: 1 if the demodulator restarted after the header of the
+       previous status read was accepted, or after the core reset for the
+       first read since it, else 0
+
+Software that reads ``[23:16]`` as 0 has a block of an earlier release, whose
+``[0]`` means nothing.
+
+A restart is counted at the input beat that causes it, in the parser's order:
+
+* the header beat of a valid configuration write
+* the last sample beat of a complete block that follows a discarded block,
+  unless a valid write came between them (a write that cuts a shot packet
+  discards a block and restarts once, at its header)
+
+The core reset sets the flag. A status read takes the flag and clears it
+together with the counters, as if at its header beat, so that every restart
+is reported by exactly one read. A restart caused by a beat accepted after a
+read's header is reported by the next read, also while the first read's
+response waits. The flag therefore depends on the input stream alone, and
+output backpressure never changes it.
+
 A frame that a core reset cuts is closed by one abort beat with ``out_tdata``
 0 and both ``out_tuser`` and ``out_tlast`` high.
 
