@@ -20,10 +20,12 @@ picture: runs/placed.png
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
 # reruns after a real edit and not after a touch or a fresh checkout.
+# The new stamp is written under a name of its own make process, so that two
+# make calls in one checkout never move each other's half-written stamps.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+@sha256sum $(filter-out FORCE,$^) > $@.new.$$PPID
+@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "stamp: $(@F) changed"; fi
 endef
 
 build/stamps/synth.sha256: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
@@ -1560,3 +1562,231 @@ survivors-bench: build/eco/src.done build/power/src.done build/spare/src.done
 		--out $(SCHEDULE_OUT)/1.3 2>&1 | tee $(SCHEDULE_OUT)/1.3.log
 	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(SPARE_SRC)/rtl --release 1.4 \
 		--out $(SCHEDULE_OUT)/1.4 2>&1 | tee $(SCHEDULE_OUT)/1.4.log
+
+# Release 1.5, the restart flag as a metal-only ECO
+# Release 1.5's RTL is release 1.4's, and its model, bench and tests are
+# release 1.1's copy, all with the patches of metal/ in build/metal/src. The
+# patched model writes the copy's vectors again. The synthesis of the patched
+# RTL is the reference of the equivalence check only and is never laid out.
+.PHONY: metal-source metal-synth metal-cases metal-sim
+
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(sort $(wildcard metal/*.patch))
+METAL_RTL := $(SPARE_RTL:$(SPARE_SRC)/%=$(METAL_SRC)/%)
+METAL_NETLIST := $(METAL_DIR)/synth/hdm.v
+METAL_DESIGN := metal/design.json
+ECO_COPY := $(addprefix $(ECO_SRC)/,model/hdm_model.py model/gen_cases.py model/test_model.py \
+	tb/hdm_tb.sv tb/hdm_stream_checker.sv)
+
+metal-source: build/metal/src.done
+metal-synth: $(METAL_NETLIST)
+
+$(ECO_COPY): build/eco/src.done ;
+
+build/stamps/metal-source.sha256: build/eco/src.done build/spare/src.done $(ECO_COPY) $(SPARE_RTL) \
+		$(METAL_PATCHES) FORCE
+	$(stamp)
+
+# Copy, patch and generate the vectors
+build/metal/src.done: build/stamps/metal-source.sha256
+	rm -rf $(METAL_SRC) $@
+	mkdir -p $(METAL_SRC)
+	cp -r $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(SPARE_SRC)/rtl $(METAL_SRC)/
+	rm -rf $(METAL_SRC)/tests/cases $(METAL_SRC)/model/__pycache__
+	for patch in $(METAL_PATCHES); do \
+		echo "metal: applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(METAL_SRC) < $$patch || exit 1; \
+	done
+	python3 $(METAL_SRC)/model/test_model.py
+	python3 $(METAL_SRC)/model/gen_cases.py
+	touch $@
+
+# The copy's vectors, as the patched model writes them again
+metal-cases: build/metal/src.done
+	rm -rf $(METAL_DIR)/cases.kept
+	cp -r $(METAL_SRC)/tests/cases $(METAL_DIR)/cases.kept
+	python3 $(METAL_SRC)/model/gen_cases.py
+	diff -r $(METAL_DIR)/cases.kept $(METAL_SRC)/tests/cases
+	rm -rf $(METAL_DIR)/cases.kept
+	@echo "metal-cases: vectors of release 1.5 match its model"
+
+$(METAL_RTL): build/metal/src.done ;
+
+# One run of release 1.5's bench on its RTL, as the sim target runs release
+# 1.0's
+metal-sim: build/metal/src.done
+	$(SIMULATE) -DFUNCTIONAL --top hdm_tb $(METAL_RTL) $(METAL_SRC)/tb/hdm_stream_checker.sv \
+		$(METAL_SRC)/tb/hdm_tb.sv $(SRAM_MODELS) $(CELL_MODELS) +test=$(TEST) \
+		+period_ns=8.333 $(PLUSARGS)
+
+build/stamps/metal-synth.sha256: build/metal/src.done $(METAL_RTL) $(SPARE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(METAL_NETLIST): build/stamps/metal-synth.sha256
+	@mkdir -p $(@D)
+	SYNTH_SDC=$(SPARE_SDC) $(SYNTHESIZE) $@ $(THREADS) $(METAL_RTL) 2>&1 | tee $(@D)/synth.log
+
+# Metal-only ECO of release 1.5
+# The stage reads release 1.4's routed database, moves the spare pins of
+# metal/spares.txt onto their nets and takes the changed nets' wires away.
+# A scratch session holds every other net as special wiring and routes the
+# changed nets alone, below TopMetal1, and their wiring is spliced into the
+# connected DEF. No cell is added, removed, resized or moved.
+.PHONY: metal-connect metal-route metal-gds
+
+METAL_STAMPS := build/stamps/metal
+METAL_FINAL := $(METAL_DIR)/eco
+METAL_STEP = METAL_OUT=$(METAL_FINAL) METAL_SDC=$(SPARE_SDC)
+
+metal-connect: $(METAL_FINAL)/connected.def
+metal-route: $(METAL_FINAL)/route.def
+metal-gds: $(METAL_FINAL)/hdm.gds
+
+$(METAL_STAMPS)-connect.sha256: $(SPARE_FINAL)/route.def metal/spares.txt flow/metal_eco.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(METAL_STAMPS)-route.sha256: $(METAL_FINAL)/connected.def flow/metal_eco.tcl flow/metal_splice.py \
+		$(SPARE_SDC) tools/tools.mk FORCE
+	$(stamp)
+
+$(METAL_STAMPS)-gds.sha256: $(METAL_FINAL)/route.def flow/gds.py FORCE
+	$(stamp)
+
+# Reconnect the spares on release 1.4's routed database
+$(METAL_FINAL)/connected.def: $(METAL_STAMPS)-connect.sha256
+	rm -rf $(METAL_FINAL)
+	mkdir -p $(METAL_FINAL)
+	$(METAL_STEP) METAL_STEP=connect METAL_START=$(SPARE_FINAL)/route.odb METAL_SPARES=metal/spares.txt \
+		$(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(METAL_FINAL)/connect.log
+
+# Route the changed nets, splice their wiring and time the result
+$(METAL_FINAL)/route.def: $(METAL_STAMPS)-route.sha256
+	$(METAL_STEP) METAL_STEP=route $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(METAL_FINAL)/route.log
+	python3 flow/metal_splice.py --connected $(METAL_FINAL)/connected.def --routed $(METAL_FINAL)/scratch.def \
+		--changed $(METAL_FINAL)/changed_nets.txt --out $(METAL_FINAL)/route.def 2>&1 \
+		| tee $(METAL_FINAL)/splice.log
+	$(METAL_STEP) METAL_STEP=finish $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(METAL_FINAL)/finish.log
+
+$(METAL_FINAL)/hdm.gds: $(METAL_STAMPS)-gds.sha256
+	python3 flow/gds.py $(METAL_FINAL)/route.def $@ 2>&1 | tee $(METAL_FINAL)/gds.log
+
+# Checks of release 1.5
+.PHONY: metal-bench metal-mutants metal-equivalence signoff-1.5
+
+METAL_SIGNOFF = signoff run signoff/hdm-1.5.toml -j $(THREADS)
+METAL_SIGNOFF_OUT := build/signoff/hdm-1.5
+
+define metal_signoff_run
+@mkdir -p build/signoff
+$(METAL_SIGNOFF) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT)-$(@:metal-%=%) 2>&1 | tee $(METAL_SIGNOFF_OUT)-$(@:metal-%=%).log
+@grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\) ' $(METAL_SIGNOFF_OUT)-$(@:metal-%=%).log || { echo "$@: no passing verdict"; exit 1; }
+endef
+
+metal-bench: SIGNOFF_ARGS = --only lock,design,bench,coverage
+metal-mutants: SIGNOFF_ARGS = --only mutants
+
+metal-bench metal-mutants: build/metal/src.done
+	$(metal_signoff_run)
+
+# Equivalence of the ECO netlist with the patched RTL's synthesis, register
+# for register
+metal-equivalence: $(METAL_FINAL)/route.def $(METAL_NETLIST)
+	$(EQUIVALENCE) $(METAL_NETLIST) $(METAL_FINAL)/route.v $(METAL_DIR)/equivalence $(METAL_RTL) 2>&1 \
+		| tee $(METAL_DIR)/equivalence.log
+
+# Sign-off of release 1.5
+# The frozen table compares the base layers, clock tree, pins and outline
+# with release 1.4's routed DEF.
+signoff-1.5: $(METAL_FINAL)/hdm.gds $(METAL_NETLIST) $(SPARE_FINAL)/route.def
+	@mkdir -p build/signoff
+	$(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT) 2>&1 | tee $(METAL_SIGNOFF_OUT).log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' $(METAL_SIGNOFF_OUT).log || { echo "signoff: no passing verdict"; exit 1; }
+	$(MAKE) metal-checks
+
+# Own checks of release 1.5
+# They judge the layout as last built and the parasitics of its last full
+# sign-off run.
+.PHONY: metal-checks metal-scan-sim metal-reset-sim metal-layout-figures metal-tm2-check metal-arctan-gates \
+	metal-restart-gates metal-timing-paths metal-change-paths metal-port-paths metal-sram-sides \
+	metal-clock-gates
+
+METAL_OWN := build/own/metal
+METAL_PARASITICS ?= $(METAL_SIGNOFF_OUT)/parasitics
+
+metal-checks: metal-scan-sim metal-reset-sim metal-layout-figures metal-tm2-check metal-arctan-gates \
+		metal-restart-gates metal-timing-paths metal-change-paths metal-port-paths metal-sram-sides \
+		metal-clock-gates metal-report metal-reach metal-layers
+	@echo "metal-checks: $(words $^) passed, 0 failed"
+
+metal-scan-sim:
+	@mkdir -p $(METAL_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --netlist $(METAL_FINAL)/route.v \
+		--out $(METAL_OWN)/scan_sim 2>&1 | tee $(METAL_OWN)/scan_sim.log
+
+metal-reset-sim: build/metal/src.done
+	@mkdir -p $(METAL_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --rtl $(METAL_RTL) --netlist $(METAL_FINAL)/route.v \
+		--out $(METAL_OWN)/reset_sim 2>&1 | tee $(METAL_OWN)/reset_sim.log
+
+# The SRAM clocks must lead their interface registers by release 1.0's 0.7
+# to 1.2 ns at the slow corner
+metal-layout-figures:
+	@mkdir -p $(METAL_OWN)
+	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db $(METAL_FINAL)/route.odb \
+		--spef $(METAL_FINAL)/route.spef --constraints constraints/hdm --advance 0.7 1.2 \
+		--out $(METAL_OWN)/layout_figures 2>&1 | tee $(METAL_OWN)/layout_figures.log
+
+metal-tm2-check:
+	@mkdir -p $(METAL_OWN)
+	python3 -u scripts/check_tm2.py $(METAL_FINAL)/hdm.gds --markers $(METAL_OWN)/tm2_check.lyrdb 2>&1 \
+		| tee $(METAL_OWN)/tm2_check.log
+
+# Run the directed arctangent and restart cases on the routed netlist
+metal-arctan-gates metal-restart-gates: build/metal/src.done
+	@mkdir -p $(METAL_OWN)
+	$(SIMULATE) -DFUNCTIONAL -nospecify --top hdm_tb $(CELL_MODELS) $(SRAM_MODELS) $(METAL_FINAL)/route.v \
+		$(METAL_SRC)/tb/hdm_stream_checker.sv $(METAL_SRC)/tb/hdm_tb.sv +test=$(@:metal-%-gates=%) \
+		+period_ns=8.333 2>&1 | tee $(METAL_OWN)/$(@:metal-%-gates=%)_gates.log
+	@grep -q '^BENCH PASS' $(METAL_OWN)/$(@:metal-%-gates=%)_gates.log || { echo "$@: no BENCH PASS"; exit 1; }
+
+metal-timing-paths:
+	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def $(METAL_FINAL)/route.def \
+		--parasitics $(METAL_PARASITICS) --constraints constraints/hdm --out $(METAL_OWN)/timing_paths \
+		--target metal-timing-paths
+
+# Setup and hold through every spare that the change takes, at both corners
+metal-change-paths:
+	@mkdir -p $(METAL_OWN)
+	for view in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		CHANGE_CORNER=$${view%:*} CHANGE_DB=$(METAL_FINAL)/route.odb CHANGE_SDC=$(SPARE_SDC) \
+			CHANGE_SPEF=$(METAL_PARASITICS)/$${view#*:}.spef CHANGE_SPARES=metal/spares.txt \
+			CHANGE_OUT=$(METAL_OWN)/change_paths_$${view%:*}.txt $(LAYOUT) scripts/change_paths.tcl 2>&1 \
+			| tee $(METAL_OWN)/change_paths_$${view%:*}.log || exit 1; \
+	done
+
+# Hold every cell between a functional port and its registers to an edge of
+# 0.5 ns at the slow corner, with the sign-off parasitics
+metal-port-paths:
+	@mkdir -p $(METAL_OWN)
+	PORTS_DB=$(METAL_FINAL)/route.odb PORTS_SDC=$(SPARE_SDC) \
+		PORTS_SPEF=$(METAL_PARASITICS)/slow_1p08V_125C.spef PORTS_SLEW_NS=0.5 \
+		PORTS_OUT=$(METAL_OWN)/port_paths.txt $(LAYOUT) scripts/port_paths.tcl 2>&1 \
+		| tee $(METAL_OWN)/port_paths.log
+
+# Worst SRAM read and input paths at both corners, with the sign-off
+# parasitics
+metal-sram-sides:
+	@mkdir -p $(METAL_OWN)
+	for view in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		SIDES_CORNER=$${view%:*} SIDES_DB=$(METAL_FINAL)/route.odb SIDES_SDC=$(SPARE_SDC) \
+			SIDES_SPEF=$(METAL_PARASITICS)/$${view#*:}.spef SIDES_OUT=$(METAL_OWN)/sram_sides_$${view%:*}.txt \
+			$(LAYOUT) scripts/sram_sides.tcl 2>&1 | tee $(METAL_OWN)/sram_sides_$${view%:*}.log || exit 1; \
+	done
+
+# Clock trees and clock gates of the routed layout, at both corners
+metal-clock-gates:
+	@mkdir -p $(METAL_OWN)
+	LAYOUT="$(LAYOUT)" python3 -u scripts/clock_gates.py --db $(METAL_FINAL)/route.odb \
+		--spef $(METAL_FINAL)/route.spef --constraints constraints/hdm --out $(METAL_OWN)/clock_gates 2>&1 \
+		| tee $(METAL_OWN)/clock_gates.log
