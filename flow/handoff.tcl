@@ -255,7 +255,9 @@ dict for {clock pin} $reference {
 # clock port after its driving cell: reference for the register of a clock's
 # budgets, and capture for the register that ends the worst path of an input
 # without a clock, whose bound ignores clock latency while the view's check
-# counts from the clock pin. A driver line gives the driving cell's delay.
+# counts from the clock pin. A capture_clock line, named port:clock, gives the
+# register from which such a bound counts on one clock alone. A driver line
+# gives the driving cell's delay.
 set latency [open $out/$library.latency w]
 puts $latency "# kind name pin early_ns late_ns"
 dict for {clock pin} $reference {
@@ -267,17 +269,58 @@ dict for {clock pin} $reference {
     puts $latency [format "driver %s %s %.6f %.6f" $clock $clock $driver_early $driver_late]
     puts [format "handoff: %s counts from %s, %.3f to %.3f ns after the clock pin" $clock $pin $early $late]
 }
+
+# Find the capture registers of each bound that ignores clock latency
+# The timer lists a port's paths group by group and not by slack, so the first
+# path is not always the worst. The worst path of every capture clock is
+# taken, and the capture line names the end of the worst among them. The view
+# counts each clock's own latency into that clock's arc, so a top that
+# shortens the bound by the capture register's latency leaves the arc of a
+# clock with an earlier register pessimistic by the difference. Where that arc
+# would then fall below the port's worst slack, a capture_clock line names
+# the clock's own register, and the top bounds the port's paths to that clock
+# by it.
 foreach port [lsort [lmap object [all_inputs -no_clocks] {get_full_name $object}]] {
-    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1] 0]
-    if {$path eq "" || [get_property $path startpoint_clock] ne "" || [get_property $path endpoint_clock] eq ""} {
+    set ends [dict create]
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1] {
+        if {[get_property $path startpoint_clock] ne "" || [get_property $path endpoint_clock] eq ""} {
+            continue
+        }
+        set clock [get_name [get_property $path endpoint_clock]]
+        set slack [get_property $path slack]
+        if {[dict exists $ends $clock] && [lindex [dict get $ends $clock] 0] <= $slack} {
+            continue
+        }
+        lassign $driver($clock) driver_early driver_late
+        set pin [get_property $path endpoint_clock_pin]
+        set early [expr {[get_property $pin arrival_min_rise] - $driver_early}]
+        set late [expr {[get_property $pin arrival_max_rise] - $driver_late}]
+        dict set ends $clock [list $slack [get_full_name $pin] $early $late]
+    }
+    if {![dict size $ends]} {
         continue
     }
-    set clock [get_name [get_property $path endpoint_clock]]
-    lassign $driver($clock) driver_early driver_late
-    set pin [get_property $path endpoint_clock_pin]
-    set early [expr {[get_property $pin arrival_min_rise] - $driver_early}]
-    set late [expr {[get_property $pin arrival_max_rise] - $driver_late}]
-    puts $latency [format "capture %s %s %.6f %.6f" $port [get_full_name $pin] $early $late]
+    set worst ""
+    dict for {clock end} $ends {
+        if {$worst eq "" || [lindex $end 0] < [lindex [dict get $ends $worst] 0]} {
+            set worst $clock
+        }
+    }
+    lassign [dict get $ends $worst] worst_slack pin early late
+    puts $latency [format "capture %s %s %.6f %.6f" $port $pin $early $late]
+    foreach clock [lsort [dict keys $ends]] {
+        if {$clock eq $worst} {
+            continue
+        }
+        lassign [dict get $ends $clock] slack clock_pin clock_early clock_late
+        set counted [expr {$slack - ($early - $clock_early)}]
+        puts [format "handoff: %s to %s has %.3f ns of slack, %.3f ns if counted from %s, the worst being %.3f ns on %s" \
+            $port $clock $slack $counted $pin $worst_slack $worst]
+        if {$counted < $worst_slack} {
+            puts $latency [format "capture_clock %s:%s %s %.6f %.6f" $port $clock $clock_pin $clock_early $clock_late]
+            puts "handoff: $port bounds its paths to $clock from $clock_pin"
+        }
+    }
 }
 close $latency
 

@@ -56,7 +56,7 @@ def read_latency(path):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
-            if len(fields) != 5 or fields[0] not in ("reference", "driver", "capture"):
+            if len(fields) != 5 or fields[0] not in ("reference", "driver", "capture", "capture_clock"):
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
             found[(fields[0], fields[1])] = (float(fields[3]), float(fields[4]))
     return found
@@ -101,6 +101,20 @@ def read_liberty(path):
     return view
 
 
+def read_arcs(path):
+    """Worst slack of a port on one clock as {(port, clock): (slack, far end)}."""
+    arcs = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            arcs[tuple(fields[:2])] = (float(fields[2]), fields[3])
+    return arcs
+
+
 def top_ports(verilog):
     """Ports of the small top, bit by bit."""
     ports = {}
@@ -126,7 +140,8 @@ def clock_ports(sdc):
 
 
 def signoff_figures(folder, mode, corner):
-    """Sign-off's port figures for one mode and corner, its worst slacks and its reference registers."""
+    """Sign-off's port figures for one mode and corner, its worst slacks, its reference registers and the
+    setup figures of each input on each capture clock."""
     path = Path(folder) / "timing" / mode / CORNERS[corner]["folder"] / "sta.tsv"
     rows = [line.rstrip("\n").split("\t") for line in open(path)]
     ports = {row[1]: row[2] for row in rows if row[0] == "port"}
@@ -134,7 +149,9 @@ def signoff_figures(folder, mode, corner):
     references = {row[1]: (row[2], float(row[3])) for row in rows if row[0] == "reference" and len(row) == 4}
     if not ports or set(worst) != {"max", "min"}:
         raise ValueError(f"{path}: no port or worst-slack lines")
+    clocks = {row[2].rsplit("/", 1)[0]: row[1] for row in rows if row[0] == "sink" and len(row) == 4}
     figures = {}
+    arcs = {}
     for row in rows:
         if row[0] != "slack":
             continue
@@ -152,7 +169,12 @@ def signoff_figures(folder, mode, corner):
             continue
         if key not in figures or float(slack) < figures[key][0]:
             figures[key] = (float(slack), f"{role}:{start if at_port == '1' else end}")
-    return figures, worst, references
+        clock = clocks.get(end.rsplit("/", 1)[0])
+        if at_port != "1" and side == "max" and clock:
+            arc = (start, clock)
+            if arc not in arcs or float(slack) < arcs[arc][0]:
+                arcs[arc] = (float(slack), f"{role}:{end}")
+    return figures, worst, references, arcs
 
 
 def check_signoff_inputs(folder, layout, constraints, verdict):
@@ -191,6 +213,12 @@ def check_view(name, mode, corner, view, latency, ports, sdc, verdict):
     if bare:
         verdict.fault(name, f"{len(bare)} pins have no arc: {', '.join(bare[:5])}")
     clocks = clock_ports(sdc)
+    for kind, label in sorted(latency):
+        if kind != "capture_clock":
+            continue
+        port, _, clock = label.partition(":")
+        if ("capture", port) not in latency or clock not in clocks:
+            verdict.fault(name, f"capture latency for {label}, but {port} has no capture line or {clock} is no clock")
     marked = {pin for pin in pins if pins[pin]["clock"]}
     if marked != clocks:
         verdict.fault(name, f"clock pins {sorted(marked)}, but the constraints clock {sorted(clocks)}")
@@ -222,11 +250,13 @@ def output_delay(view):
 
 
 def run_top(name, sdc, corner, views, out, command, cells):
-    """Time the view at the small top and return its port figures."""
+    """Time the view at the small top and return its port figures and those of each bound to one clock."""
     figures = out / f"top_{name}.tsv"
+    arcs = out / f"top_{name}_clocks.tsv"
     figures.unlink(missing_ok=True)
+    arcs.unlink(missing_ok=True)
     environment = dict(os.environ, LIBERTY_VIEW=str(views / f"{name}.lib"), LIBERTY_LATENCY=str(views / f"{name}.latency"),
-                       LIBERTY_SDC=sdc, LIBERTY_OUT=str(figures), LIBERTY_CORNER=corner)
+                       LIBERTY_SDC=sdc, LIBERTY_OUT=str(figures), LIBERTY_ARCS=str(arcs), LIBERTY_CORNER=corner)
     if corner in cells:
         environment["LIBERTY_CELLS"] = cells[corner]
     log = out / f"top_{name}.log"
@@ -235,11 +265,11 @@ def run_top(name, sdc, corner, views, out, command, cells):
         result = subprocess.run(shlex.split(command) + ["scripts/check_liberty.tcl"], env=environment,
                                 stdout=stream, stderr=subprocess.STDOUT, timeout=600)
     text = log.read_text()
-    if result.returncode != 0 or "wrote " not in text or "Error" in text or not figures.exists():
+    if result.returncode != 0 or "wrote " not in text or "Error" in text or not figures.exists() or not arcs.exists():
         tail = [line for line in text.splitlines() if "rror" in line][-1:] or text.splitlines()[-1:]
         raise RuntimeError(f"the top session failed (exit {result.returncode}): {' '.join(tail)}; see {log}")
     print(f"check liberty: {name} timed at the top in {time.monotonic() - started:.1f} s", flush=True)
-    return read_figures(figures)
+    return read_figures(figures), read_arcs(arcs)
 
 
 def most(differences, keep=lambda key: True):
@@ -304,7 +334,7 @@ def main():
             view = read_liberty(arguments.views / f"{name}.lib")
             latency = read_latency(arguments.views / f"{name}.latency")
             flat = read_figures(arguments.views / f"{name}.ports")
-            signoff, block, references = signoff_figures(arguments.signoff, mode, corner)
+            signoff, block, references, signoff_arcs = signoff_figures(arguments.signoff, mode, corner)
         except (OSError, ValueError) as error:
             verdict.fault(name, f"cannot read its inputs: {error}")
             continue
@@ -321,7 +351,7 @@ def main():
                       f"({pin}), {own:.3f} ns here, {(own - arrival) * 1000:+.0f} ps", flush=True)
         delays[(mode, corner)] = output_delay(view)
         try:
-            top = run_top(name, sdc, corner, arguments.views, out, arguments.sta, cells)
+            top, top_arcs = run_top(name, sdc, corner, arguments.views, out, arguments.sta, cells)
         except (OSError, RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
             verdict.fault(name, str(error))
             continue
@@ -343,6 +373,23 @@ def main():
         # The top must agree with the block's own timing of each input
         model = {key: top[key][0] - slack for key, (slack, _) in flat.items() if key[1] == "input" and key in top}
         over(name, model, arguments.model_tolerance, "the block's own", flat, top, verdict)
+
+        # A bound to one clock must agree with sign-off's paths from its port to that clock
+        for kind, label in sorted(latency):
+            if kind != "capture_clock":
+                continue
+            arc = tuple(label.split(":", 1))
+            if arc not in top_arcs:
+                verdict.fault(name, f"{label} has no path at the top")
+            elif arc not in signoff_arcs:
+                verdict.fault(name, f"sign-off has no setup figure of {label}")
+            else:
+                excess = top_arcs[arc][0] - signoff_arcs[arc][0]
+                print(f"check liberty: {name}: {label} {top_arcs[arc][0]:.3f} ns at the top against "
+                      f"{signoff_arcs[arc][0]:.3f} ns at sign-off ({signoff_arcs[arc][1]}), {excess * 1000:+.0f} ps", flush=True)
+                if excess > arguments.tolerance:
+                    verdict.fault(name, f"{label} over sign-off's slack by more than {arguments.tolerance * 1000:.0f} ps: "
+                                        f"{top_arcs[arc][0]:.3f} ns at the top against {signoff_arcs[arc][0]:.3f} ns")
 
         resets = {key[1] for key in latency if key[0] == "capture"}
         for direction in ("input", "output"):

@@ -4,6 +4,7 @@ set view $::env(LIBERTY_VIEW)
 set latency_file $::env(LIBERTY_LATENCY)
 set sdc $::env(LIBERTY_SDC)
 set out $::env(LIBERTY_OUT)
+set arcs_out $::env(LIBERTY_ARCS)
 set corner $::env(LIBERTY_CORNER)
 
 # Read the cells of the corner, the view and the top
@@ -34,13 +35,14 @@ if {[llength $unwired]} {
 puts "check liberty: [llength [get_pins -of_objects $block]] block pins wired"
 
 # Read the latencies that the view's session recorded
+array set capture_clock {}
 set source [open $latency_file]
 while {[gets $source line] >= 0} {
     if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
         continue
     }
     lassign $line kind name pin early late
-    if {[llength $line] != 5 || $kind ni {reference driver capture} || ![string is double -strict $early]
+    if {[llength $line] != 5 || $kind ni {reference driver capture capture_clock} || ![string is double -strict $early]
             || ![string is double -strict $late]} {
         error "check liberty: $latency_file: cannot read '$line'"
     }
@@ -165,8 +167,11 @@ set_timing_derate -late -cell_delay $derate(late) $buffers
 # register's latency, late for -max and early for -min, as the timer takes
 # the reference arrival. A bound that ignores clock latency is shortened by
 # the latency of its capture register, which the view's check counts from
-# the clock pin.
+# the clock pin. Where a capture_clock line names a register of its own for
+# one clock, the port's paths to that clock get a bound shortened by that
+# register's latency instead.
 set clock_pin [dict create]
+set bounded_clocks {}
 set applied 0
 foreach entry $constraints {
     set command [lindex $entry 0]
@@ -245,6 +250,18 @@ foreach entry $constraints {
                     }
                     set bound [expr {[lindex $rest 0] - [lindex $capture($port) 0] + $unloaded(rise) * $derate(late)}]
                     $command {*}$words -from [get_ports $port] $bound
+                    foreach name [lsort [array names capture_clock]] {
+                        lassign [split $name :] bounded clock
+                        if {$bounded ne $port} {
+                            continue
+                        }
+                        if {[dict exists $options -to]} {
+                            error "check liberty: $port has a bound to [dict get $options -to] and a capture latency for $clock"
+                        }
+                        set bound [expr {[lindex $rest 0] - [lindex $capture_clock($name) 0] + $unloaded(rise) * $derate(late)}]
+                        $command {*}$words -from [get_ports $port] -to [get_clocks $clock] $bound
+                        lappend bounded_clocks $port $clock
+                    }
                 }
             } else {
                 $command {*}$words -from [get_ports [port_list $objects]] {*}$rest
@@ -285,3 +302,22 @@ foreach direction {input output} {
 }
 close $figures
 puts "check liberty: wrote $out, $paths port paths"
+
+# Record the worst slack of each port on each clock with a bound of its own
+set figures [open $arcs_out w]
+puts $figures "# port clock slack_ns far_end"
+foreach {port clock} $bounded_clocks {
+    set worst ""
+    foreach path [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set far [get_full_name [get_property $path endpoint]]
+        }
+    }
+    if {$worst ne ""} {
+        puts $figures [format "%s %s %.6f %s" $port $clock $worst $far]
+    }
+}
+close $figures
+puts "check liberty: wrote $arcs_out, [expr {[llength $bounded_clocks] / 2}] bounds of one clock"
