@@ -1551,17 +1551,19 @@ runs/spare.png: build/stamps/spare-picture.sha256
 # Schedule bench of release 1.3's surviving mutants
 # The locked bench runs with the checker of tests/schedule bound into the
 # design, without a mutant, with each survivor and with three controls, on
-# release 1.3 and on release 1.4.
+# releases 1.3, 1.4 and 1.5, the last with its own bench and vectors.
 .PHONY: survivors-bench
 
 SCHEDULE_OUT ?= build/schedule
 
-survivors-bench: build/eco/src.done build/power/src.done build/spare/src.done
+survivors-bench: build/eco/src.done build/power/src.done build/spare/src.done build/metal/src.done
 	@mkdir -p $(SCHEDULE_OUT)
 	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(POWER_SRC)/rtl --release 1.3 \
 		--out $(SCHEDULE_OUT)/1.3 2>&1 | tee $(SCHEDULE_OUT)/1.3.log
 	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(SPARE_SRC)/rtl --release 1.4 \
 		--out $(SCHEDULE_OUT)/1.4 2>&1 | tee $(SCHEDULE_OUT)/1.4.log
+	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(METAL_SRC)/rtl --release 1.5 \
+		--sources $(METAL_SRC) --out $(SCHEDULE_OUT)/1.5 2>&1 | tee $(SCHEDULE_OUT)/1.5.log
 
 # Release 1.5, the restart flag as a metal-only ECO
 # Release 1.5's RTL is release 1.4's, and its model, bench and tests are
@@ -1790,3 +1792,74 @@ metal-clock-gates:
 	LAYOUT="$(LAYOUT)" python3 -u scripts/clock_gates.py --db $(METAL_FINAL)/route.odb \
 		--spef $(METAL_FINAL)/route.spef --constraints constraints/hdm --out $(METAL_OWN)/clock_gates 2>&1 \
 		| tee $(METAL_OWN)/clock_gates.log
+
+# Hand-off views of release 1.5
+# Built and checked as release 1.4's. The pin order must equal release 1.0's
+# byte for byte and the abstract release 1.4's byte for byte, antenna figures
+# included, since the change touches no port net.
+.PHONY: metal-handoff metal-handoff-damage
+
+METAL_HANDOFF := $(METAL_DIR)/handoff
+METAL_VIEWS = HANDOFF_FROM=$(METAL_FINAL) HANDOFF_OUT=$(METAL_HANDOFF) HANDOFF_CONSTRAINTS=constraints/hdm
+
+define metal_same_views
+cmp $(1)/hdm.lef $(SPARE_HANDOFF)/hdm.lef && echo "$(2): abstract equals release 1.4's byte for byte"
+cmp $(1)/hdm_pin_order.txt build/handoff/hdm_pin_order.txt && echo "$(2): pin order equals release 1.0's byte for byte"
+endef
+
+metal-handoff: HANDOFF_DIR := $(METAL_HANDOFF)
+metal-handoff: $(METAL_HANDOFF)/hdm.lef $(SPARE_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	$(handoff_check)
+	$(call metal_same_views,$(METAL_HANDOFF),metal-handoff)
+	python3 -u scripts/check_lef.py --lef $(METAL_HANDOFF)/hdm.lef --def $(METAL_FINAL)/route.def \
+		--pin-order $(METAL_HANDOFF)/hdm_pin_order.txt --same-as $(SPARE_HANDOFF)/hdm.lef \
+		--same-order-as build/handoff/hdm_pin_order.txt 2>&1 | tee $(METAL_FINAL)/handoff_lef_check.log
+	python3 -u scripts/check_liberty.py --views $(METAL_HANDOFF) --out $(METAL_DIR)/handoff_check \
+		--signoff $(METAL_SIGNOFF_OUT) --def $(METAL_FINAL)/route.def --constraints constraints/hdm \
+		--sta "$(TIMER)" 2>&1 | tee $(METAL_FINAL)/handoff_liberty_check.log
+	@echo "metal-handoff: PASS"
+
+# Damage copies of the views and see every check fail on them, the byte
+# comparisons with a copy whose abstract differs in one antenna figure and
+# whose pin order lists two pins the other way round
+metal-handoff-damage: $(METAL_HANDOFF)/hdm.lef $(SPARE_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	rm -rf $(METAL_DIR)/handoff_damage
+	mkdir -p $(METAL_DIR)/handoff_damage/same
+	cp $(METAL_HANDOFF)/hdm.lef $(METAL_HANDOFF)/hdm_pin_order.txt $(METAL_DIR)/handoff_damage/same/
+	awk '!done && /ANTENNADIFFAREA/ { sub(/ANTENNADIFFAREA [0-9.]+/, "ANTENNADIFFAREA 9.999"); done = 1 } { print }' \
+		$(METAL_HANDOFF)/hdm.lef > $(METAL_DIR)/handoff_damage/same/hdm.lef
+	! cmp -s $(METAL_DIR)/handoff_damage/same/hdm.lef $(METAL_HANDOFF)/hdm.lef
+	if cmp -s $(METAL_DIR)/handoff_damage/same/hdm.lef $(SPARE_HANDOFF)/hdm.lef; then \
+		echo "metal-handoff-damage: a changed abstract passed"; exit 1; fi
+	awk '/^(west|north|east|south) / && count < 2 { held[count++] = $$0; if (count == 2) { print held[1]; \
+		print held[0] } next } { print }' \
+		$(METAL_HANDOFF)/hdm_pin_order.txt > $(METAL_DIR)/handoff_damage/same/hdm_pin_order.txt
+	if cmp -s $(METAL_DIR)/handoff_damage/same/hdm_pin_order.txt build/handoff/hdm_pin_order.txt; then \
+		echo "metal-handoff-damage: a changed pin order passed"; exit 1; fi
+	@echo "metal-handoff-damage: the byte comparisons fail on a changed abstract and a changed pin order"
+	python3 -u scripts/damage_views.py $(METAL_DIR)/handoff_damage/lef --lef $(METAL_HANDOFF)/hdm.lef \
+		--pin-order $(METAL_HANDOFF)/hdm_pin_order.txt --def $(METAL_FINAL)/route.def \
+		--same-as $(SPARE_HANDOFF)/hdm.lef --same-order-as build/handoff/hdm_pin_order.txt 2>&1 \
+		| tee $(METAL_FINAL)/handoff_damage_lef.log
+	python3 -u scripts/damage_liberty.py --views $(METAL_HANDOFF) --out $(METAL_DIR)/handoff_damage/liberty -- \
+		--signoff $(METAL_SIGNOFF_OUT) --def $(METAL_FINAL)/route.def --constraints constraints/hdm \
+		--sta "$(TIMER)" 2>&1 | tee $(METAL_FINAL)/handoff_damage_liberty.log
+
+$(METAL_STAMPS)-handoff.sha256: $(METAL_FINAL)/hdm.gds $(METAL_FINAL)/route.def constraints/hdm_func.sdc \
+		constraints/hdm_shift.sdc flow/handoff.tcl scripts/pin_order.py scripts/lef_antenna.tcl \
+		tools/tools.mk FORCE
+	$(stamp)
+
+$(METAL_HANDOFF)/hdm.lef: $(METAL_STAMPS)-handoff.sha256
+	rm -rf $(METAL_HANDOFF)
+	mkdir -p $(METAL_HANDOFF)
+	cp $(METAL_FINAL)/hdm.gds $(METAL_HANDOFF)/hdm.gds
+	cp $(METAL_FINAL)/route.v $(METAL_HANDOFF)/hdm.v
+	$(METAL_VIEWS) HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl 2>&1 | tee $(METAL_FINAL)/handoff_extract.log
+	for view in slow:func fast:func slow:shift fast:shift; do \
+		$(METAL_VIEWS) HANDOFF_CORNER=$${view%:*} HANDOFF_MODE=$${view#*:} $(LAYOUT) flow/handoff.tcl 2>&1 \
+			| tee $(METAL_FINAL)/handoff_$${view#*:}_$${view%:*}.log || exit 1; \
+	done
+	HANDOFF_ODB=$(METAL_FINAL)/route.odb HANDOFF_LEF=$(METAL_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
+		2>&1 | tee $(METAL_FINAL)/handoff_antenna.log
+	python3 scripts/pin_order.py $(METAL_FINAL)/route.def $(METAL_HANDOFF)/hdm_pin_order.txt

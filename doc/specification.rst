@@ -460,3 +460,18 @@ power at the workload is to be at most 49.5 mW at the typical corner. The
 spare plan, the spare clocks and how a change takes a spare into use are
 given in the document Release 1.4, the ECO-ready block, and it has its own
 sign-off configuration, ``hdm-1.4``.
+
+Release 1.5
+-----------
+
+Release 1.5 is the first functional change made in metal alone. The status
+response header gains an interface revision in ``[23:16]`` and a restart flag
+in ``[0]`` (interface specification, section Status header from release 1.5),
+so that software no longer infers a restart from the block counter. The
+change is made on release 1.4's routed layout by reconnecting spare cells, so
+that a chip built with release 1.4 needs new metal and via masks only. It has
+release 1.4's cells, places, fill, clock tree, pins, pin order and outline,
+and release 1.4's latencies, schedules, stall and power limit of 49.5 mW. The
+logic, the spares taken and the ECO stage are given in the document Release
+1.5, the restart flag as a metal-only ECO, and it has its own sign-off
+configuration, ``hdm-1.5``.

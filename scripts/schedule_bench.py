@@ -237,11 +237,16 @@ def main():
     parser.add_argument("rtl", type=Path, help="folder of the release's RTL")
     parser.add_argument("--release", required=True, help="release label, such as 1.3")
     parser.add_argument("--out", type=Path, help="log folder (default: build/schedule/RELEASE)")
+    parser.add_argument("--sources", type=Path, default=Path("build/eco/src"),
+                        help="copy of the sources whose bench and vectors the release runs (default: release 1.1's)")
     parser.add_argument("--simulator", default=simulator_command(),
                         help="simulator command line (default: $SIMULATE, else the project's make include)")
     arguments = parser.parse_args()
 
     label = arguments.release
+    global bench, case_folder
+    bench = [arguments.sources / "tb/hdm_stream_checker.sv", arguments.sources / "tb/hdm_tb.sv"]
+    case_folder = arguments.sources / "tests/cases"
     out = arguments.out or root / "build/schedule" / label
     start = time.time()
     passed = 0
