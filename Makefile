@@ -1863,3 +1863,30 @@ $(METAL_HANDOFF)/hdm.lef: $(METAL_STAMPS)-handoff.sha256
 	HANDOFF_ODB=$(METAL_FINAL)/route.odb HANDOFF_LEF=$(METAL_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
 		2>&1 | tee $(METAL_FINAL)/handoff_antenna.log
 	python3 scripts/pin_order.py $(METAL_FINAL)/route.def $(METAL_HANDOFF)/hdm_pin_order.txt
+
+# The patched checker must fail on a status header with bit 16 clear: the
+# directed restart case on release 1.4's RTL, whose status header is 0
+.PHONY: metal-checker-fail
+
+metal-checker-fail: build/metal/src.done build/spare/src.done
+	@mkdir -p $(METAL_OWN)
+	if $(SIMULATE) -DFUNCTIONAL --top hdm_tb $(SPARE_RTL) $(METAL_SRC)/tb/hdm_stream_checker.sv \
+		$(METAL_SRC)/tb/hdm_tb.sv $(SRAM_MODELS) $(CELL_MODELS) +test=restart +period_ns=8.333 \
+		> $(METAL_OWN)/checker_fail.log 2>&1; then \
+		echo "metal-checker-fail: the bench passed on release 1.4's RTL"; exit 1; fi
+	grep -m1 'has interface revision 0, not 1' $(METAL_OWN)/checker_fail.log
+	@if grep -q '^BENCH PASS' $(METAL_OWN)/checker_fail.log; then \
+		echo "metal-checker-fail: BENCH PASS on release 1.4's RTL"; exit 1; fi
+	@echo "metal-checker-fail: the checker rejects release 1.4's status header"
+
+# Spares taken and nets routed by release 1.5's change, from the final DEF
+.PHONY: metal-record
+metal-record: runs/metal-spares.txt
+
+build/stamps/metal-record.sha256: $(METAL_FINAL)/route.def $(SPARE_FINAL)/route.def metal/spares.txt \
+		scripts/metal_record.py FORCE
+	$(stamp)
+
+runs/metal-spares.txt: build/stamps/metal-record.sha256
+	python3 -u scripts/metal_record.py --base $(SPARE_FINAL)/route.def --final $(METAL_FINAL)/route.def \
+		--spares metal/spares.txt --changed $(METAL_FINAL)/changed_nets.txt --out $@

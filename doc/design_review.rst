@@ -8,7 +8,8 @@ C5. The plan of release 1.1, the normalized arctangent input made as a
 functional ECO, was reviewed in the same way and added cases E1 to E3, and
 the plan of the 140 MHz grade added cases G1 to G4, the plan of release
 1.3, the power-recovered block, added cases P1 to P4, and the plan of release
-1.4, the block with spare cells, added cases S1 to S5. Each
+1.4, the block with spare cells, added cases S1 to S5, and the plan of
+release 1.5, the restart flag as a metal-only ECO, added cases M1 to M5. Each
 row gives the failing case, its severity, the fix that is now in the
 specification, and the testbench run (``+test=NAME``) or flow run that covers
 it.
@@ -331,3 +332,67 @@ it.
      - ``make survivors-bench`` on releases 1.3 and 1.4 (the design passes,
        each survivor and three controls are caught) and ``make
        spare-mutants`` (the same draw and verdicts as release 1.3's)
+   * - M1
+     - Status read R1 is accepted and a second read R2 follows in the next
+       cycle, which the interface allows while R1's response waits. With the
+       snapshot loaded and the flag cleared at every accepted header, R2
+       overwrites R1's snapshot with the flag that R1 has just cleared, so
+       R1, the first read after a reset, reports 0. With a pause before R2,
+       the outcome would depend on how fast R1's earlier frame leaves the
+       FIFO, so a backpressured run would differ from the unstalled one.
+     - serious
+     - The flag and its snapshot move with the counters' snapshot, in the
+       cycle in which the parser takes the counters for the read (a held
+       read when it starts, with ``in_tready`` low until then), and a
+       restart in that cycle wins over the clear.
+     - ``+test=restart`` (two reads in a row, a read whose response waits
+       while later restarts arrive), ``+test=restart_backpressure`` with
+       seeds 1 and 2, ``make metal-restart-gates`` on the routed netlist
+   * - M2
+     - The router, in an incremental run on a routed database, also moves
+       neighbouring wires and the clock trunks, whatever their wire type or
+       mark. A moved trunk shifts the SRAM clock advance and the fast-corner
+       hold, which no delay cell may mend in a metal-only change, and a
+       filler removal and new fill would break the base layers.
+     - serious
+     - In a scratch session from the DEF every untouched net is special
+       wiring, only the changed nets are routed, and their wiring is spliced
+       into the connected DEF. The fillers stay.
+     - sign-off's ``frozen`` check with ``base_layers`` and ``clock_tree``,
+       the goal of at most 44 nets rerouted, ``make metal-layers`` (the
+       base layers of the GDS equal release 1.4's) and ``make
+       metal-sram-sides``
+   * - M3
+     - The locked checker reports any status header whose ``[23:0]`` is not
+       0, and release 1.1's bench patch reads release 1.1's vectors, so
+       every run with a status read would fail on release 1.5.
+     - serious
+     - A bench patch of release 1.5 has the checker require ``[23:16]`` = 1
+       and ``[15:1]`` = 0 on a status header, with ``[0]`` from the vectors,
+       and the bench read release 1.5's vectors. The locked files stay.
+     - ``make metal-bench`` (the twelve runs and the arctangent and restart
+       cases on release 1.5), ``make metal-checker-fail`` (the checker fails
+       on release 1.4's header, whose bit 16 is clear)
+   * - M4
+     - Shots 0 and 1 of a block, a valid write (one discarded block and a
+       restart), a read R1, four good shots and a read R2. Counting a
+       restart at every complete block after a discarded block gives R2 = 1,
+       but the parser and the model clear the restart mark on a valid write,
+       so that block is no restart and R2 must be 0.
+     - serious
+     - The event is the last beat of a complete block that the parser
+       marks as a restart, exactly where the model restarts, and the header
+       of a valid write.
+     - ``+test=restart`` (a write that cuts a shot packet, with the patched
+       model's expectation), ``make metal-restart-mutants``
+   * - M5
+     - The plan held that the spare group's enable register would open the
+       clock one cycle late. A register re-driven to 1 loads at the first
+       edge after the reset is released and the gate passes the next edge,
+       which is the first that can capture a header.
+     - plan error
+     - Either drive works. The change drives the gate's enable directly from
+       a constant 1, which does not depend on the parser's first cycle.
+     - ``+test=restart`` (a status read as the first header after the
+       reset) on the RTL and the routed netlist, ``make metal-scan-sim``
+       (every chain, through the spares taken and the opened group's flops)
