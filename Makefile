@@ -1890,3 +1890,24 @@ build/stamps/metal-record.sha256: $(METAL_FINAL)/route.def $(SPARE_FINAL)/route.
 runs/metal-spares.txt: build/stamps/metal-record.sha256
 	python3 -u scripts/metal_record.py --base $(SPARE_FINAL)/route.def --final $(METAL_FINAL)/route.def \
 		--spares metal/spares.txt --changed $(METAL_FINAL)/changed_nets.txt --out $@
+
+# Spare report and reach of release 1.5
+# The report checks every pin of metal/spares.txt against the net that its
+# reference pin has in release 1.4's routed layout, the ties that the taken
+# inputs leave open and the opened group's gate, and every other spare as
+# release 1.4's report does. The reach leaves the taken spares out.
+.PHONY: metal-report metal-reach
+
+METAL_TAKEN := --taken metal/spares.txt --base $(SPARE_FINAL)/route.def
+
+metal-report: build/metal/src.done
+	@mkdir -p $(METAL_OWN)
+	python3 -u scripts/spare_report.py --def $(METAL_FINAL)/route.def --rtl $(METAL_SRC)/rtl/hdm.sv \
+		--settings $(SPARE_SETTINGS) $(METAL_TAKEN) --out $(METAL_OWN)/spare_report.txt
+	python3 -u scripts/spare_report.py --def $(METAL_FINAL)/route.def --rtl $(METAL_SRC)/rtl/hdm.sv \
+		--settings $(SPARE_SETTINGS) $(METAL_TAKEN) --damage all --out $(METAL_OWN)/spare_damage.txt
+
+metal-reach: build/metal/src.done
+	@mkdir -p $(METAL_OWN)
+	python3 -u scripts/spare_reach.py --def $(METAL_FINAL)/route.def --rtl $(METAL_SRC)/rtl/hdm.sv \
+		--taken metal/spares.txt --out $(METAL_OWN)/spare_reach.txt

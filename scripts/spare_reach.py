@@ -8,8 +8,9 @@ import time
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from spare_report import (CELL_LEF, CLUSTER_NAME, ENABLE_REGISTER, GATE, GROUP_GATE, SRAM_LEF, TIE_NAME, Netlist,
-                          ReadError, read_def, read_lef, read_tables, say, table, write_report)
+from spare_report import (CELL_LEF, CLUSTER_NAME, ENABLE_REGISTER, GATE, GROUP_GATE, SRAM_LEF, TIE, TIE_NAME, Netlist,
+                          ReadError, cluster_of, read_def, read_lef, read_tables, read_taken, say, table,
+                          write_report)
 
 # Units and their clocks
 UNITS = (
@@ -204,7 +205,8 @@ def pick(votes):
 # fabric_clk on the fabric side. A cell without one takes the unit that most
 # of its loads have, nearest loads first, and a cell whose loads reach no
 # unit takes it from its drivers in the same way. What is left takes the
-# unit of the nearest cell that has one.
+# unit of the nearest cell that has one. Taken spares pass the units on
+# like logic cells but are not counted in any unit.
 def assign_units(layout, kinds, roots):
     unit = {}
     how = {}
@@ -218,7 +220,7 @@ def assign_units(layout, kinds, roots):
         if found:
             unit[name] = found
             how[name] = "name"
-    pending = {name for name, kind in kinds.items() if kind == "logic" and name not in unit}
+    pending = {name for name, kind in kinds.items() if kind in ("logic", "taken") and name not in unit}
 
     for direction in ("loads", "drivers"):
         frontier = set(unit)
@@ -261,6 +263,52 @@ def flop_kind(parent):
     return "stall-gated"
 
 
+# Spares that a change takes
+# A spare is taken if the table moves one of its pins or names its output as
+# a reference pin. A row on a group gate's GATE opens that group.
+def taken_spares(rows, tables):
+    cells = set()
+    opened = {}
+    for row in rows:
+        for inst in (row.inst, row.reference_inst):
+            cluster, short = cluster_of(inst)
+            if cluster is not None and short not in (ENABLE_REGISTER, GROUP_GATE) and not TIE_NAME.fullmatch(short):
+                cells.add(inst)
+        cluster, short = cluster_of(row.inst)
+        if short == GROUP_GATE and row.pin == "GATE" and cluster < len(tables["SPARE_GROUP"]):
+            opened[tables["SPARE_GROUP"][cluster]] = row
+    return cells, opened
+
+
+# Spares that the layout shows in use
+# An input off the ties of its cluster, an output with loads, or a group
+# gate whose enable does not come from its register.
+def spares_in_use(layout):
+    design = layout.design
+    netlist = layout.netlist
+    found = set()
+    opened = set()
+    for name, component in design.components.items():
+        cluster, short = cluster_of(name)
+        if cluster is None or TIE_NAME.fullmatch(short) or short == ENABLE_REGISTER:
+            continue
+        master = layout.masters[component.master]
+        if short == GROUP_GATE:
+            drivers = netlist.drivers(design.pin_net.get((name, "GATE")))
+            if [inst for inst, _ in drivers] != [name.replace(GROUP_GATE, ENABLE_REGISTER)]:
+                opened.add(cluster)
+            continue
+        for pin, direction in master.pins.items():
+            net = design.pin_net.get((name, pin))
+            if direction == "INPUT" and pin not in ("CLK", "RESET_B", "SCD", "SCE"):
+                drivers = netlist.drivers(net)
+                if len(drivers) != 1 or drivers[0][0] == "PIN" or netlist.master(drivers[0][0]) != TIE:
+                    found.add(name)
+            elif direction == "OUTPUT" and not short.startswith("flop[") and netlist.loads(net):
+                found.add(name)
+    return found, opened
+
+
 def main():
     parser = argparse.ArgumentParser(description="Distance from each unit's logic to the spare cells")
     parser.add_argument("--def", dest="def_file", type=Path, default=Path("build/spare/eco/route.def"))
@@ -270,15 +318,18 @@ def main():
                         help="cell views (default: the kit's standard cells and SRAMs)")
     parser.add_argument("--radius", type=float, default=RADIUS_UM,
                         help="reach of a metal-only change, um (default: 150)")
+    parser.add_argument("--taken", type=Path,
+                        help="pin table of a metal-only change, whose spares are left out of the reach")
     parser.add_argument("--out", type=Path, help="report file")
     arguments = parser.parse_args()
     started = time.monotonic()
 
     # Layout and tables
     try:
-        for path in (arguments.def_file, arguments.rtl):
-            if not path.is_file():
+        for path in (arguments.def_file, arguments.rtl, arguments.taken):
+            if path is not None and not path.is_file():
                 raise ReadError(f"{path} is missing")
+        taken_rows = read_taken(arguments.taken) if arguments.taken else None
         design = read_def(arguments.def_file)
         lefs = arguments.lef or [CELL_LEF] + sorted(SRAM_LEF.glob("*.lef"))
         used = {component.master for component in design.components.values()}
@@ -297,12 +348,38 @@ def main():
         sys.exit(1)
     say(f"Reach of the spare cells in {arguments.def_file}")
     say(f"{len(design.components)} components, {len(design.nets)} nets, read in {time.monotonic() - started:.1f} s")
+
+    # Taken spares
+    layout = Layout(design, masters)
+    taken = set()
+    opened = {}
+    unlisted = []
+    if taken_rows:
+        taken, opened = taken_spares(taken_rows, tables)
+        in_use, gates_opened = spares_in_use(layout)
+        unlisted = [f"{name} is in use in the layout but not in the table" for name in sorted(in_use - taken)]
+        unlisted += [f"{name} is in the table but not in use in the layout" for name in sorted(taken - in_use)]
+        opened_clusters = {tables["SPARE_GATE_CLUSTER"][group] for group in opened}
+        unlisted += [f"the gate of cluster {cluster} is opened in the layout but not in the table"
+                     for cluster in sorted(gates_opened - opened_clusters)]
+        unlisted += [f"the gate of cluster {cluster} is opened in the table but not in the layout"
+                     for cluster in sorted(opened_clusters - gates_opened)]
+        clusters = sorted({cluster_of(name)[0] for name in taken})
+        members = {group: " ".join(str(index) for index, value in enumerate(tables["SPARE_GROUP"]) if value == group)
+                   for group in opened}
+        groups = ", ".join(f"group {group} (clusters {members[group]})" for group in sorted(opened)) or "none"
+        say(textwrap.fill(
+            f"Spares taken in {arguments.taken}: {len(taken)} cells in clusters "
+            f"{', '.join(str(cluster) for cluster in clusters)}, "
+            f"{sum(1 for name in taken if cluster_of(name)[1].startswith('flop['))} of them flops. They are left out "
+            f"of every table below. Groups whose clock runs: {groups}. Their free flops are counted as clocked "
+            "flops too, because the next change can take them without opening a gate.", 110))
     say()
 
     # Cells and their units
-    layout = Layout(design, masters)
     roots = layout.clock_nets()
     kinds = classify(layout, roots)
+    kinds.update({name: "taken" for name in taken})
     units, how = assign_units(layout, kinds, roots)
     cells = defaultdict(list)
     members_of = defaultdict(list)
@@ -311,8 +388,8 @@ def main():
         members_of[found].append(name)
     counted = Counter(kinds.values())
     say("Standard cells by kind: " + ", ".join(f"{kind} {counted[kind]:,}" for kind in
-                                               ("logic", "spare", "tie", "clock tree", "filler", "decap", "diode",
-                                                "tap")))
+                                               ("logic", "spare") + (("taken",) if taken else ())
+                                               + ("tie", "clock tree", "filler", "decap", "diode", "tap")))
     say(textwrap.fill(
         "A logic cell is in the unit of its hierarchical name, if it has one, and a framer register or gate on "
         "fabric_clk is on the framer's fabric side. Any other logic cell takes the unit that most of its nearest "
@@ -340,6 +417,7 @@ def main():
     centres = {}
     flops = {kind: [] for kind in FLOP_KINDS}
     spares = []
+    used = []
     gate_kinds = dict(SPARE_KINDS)
     for cluster, names in sorted(members.items()):
         boxes = []
@@ -354,12 +432,17 @@ def main():
             continue
         kind = flop_kind(tables["SPARE_PARENT"][tables["SPARE_GROUP"][cluster]])
         for short, name in names:
+            found = spares if name not in taken else used
             if short.startswith("flop["):
+                found.append((layout.centre(name), f"{kind} flop", cluster))
+                if name in taken:
+                    continue
                 flops[kind].append((layout.centre(name), cluster))
-                spares.append((layout.centre(name), f"{kind} flop", cluster))
+                if tables["SPARE_GROUP"][cluster] in opened:
+                    spares.append((layout.centre(name), "clocked flop", cluster))
             elif short not in (ENABLE_REGISTER, GROUP_GATE) and not TIE_NAME.fullmatch(short):
                 master = design.components[name].master
-                spares.append((layout.centre(name), gate_kinds.get(master, master), cluster))
+                found.append((layout.centre(name), gate_kinds.get(master, master), cluster))
 
     # Nearest cluster and flop
     empty = [name for name, _ in UNITS if not cells[name]]
@@ -390,13 +473,14 @@ def main():
                 worst += [members_of[name][index], how[members_of[name][index]], figure(found[index])]
         rows.append(row)
         farthest.append(worst + ["-"] * (7 - len(worst)))
-    say("Distance from each logic cell to the nearest cluster centre and to the nearest spare flop on the unit's "
-        "clock, um")
+    free = "free " if taken_rows else ""
+    say(f"Distance from each logic cell to the nearest cluster centre and to the nearest {free}spare flop on the "
+        "unit's clock, um")
     say(table(["unit", "cells", "cluster max", "p95", "stall-gated max", "p95", "ungated max", "p95",
                "fabric max", "p95"], rows))
     say()
-    say("Farthest logic cell of each unit from a cluster centre and from a stall-gated spare flop (fabric on the "
-        "fabric side), with the rule that put it in the unit")
+    say(f"Farthest logic cell of each unit from a cluster centre and from a {free}stall-gated spare flop (fabric "
+        "on the fabric side), with the rule that put it in the unit")
     say(table(["unit", "from a cluster", "rule", "um", "from a flop", "rule", "um"], farthest))
     say()
 
@@ -422,25 +506,50 @@ def main():
         rows.append([name, len(inside), len(nearest)] + [counts[kind] for kind in FLOP_KINDS]
                     + [" ".join(str(cluster) for cluster in inside + nearest) or "-"])
     say(f"Clusters inside a unit (most logic cells within {INSIDE_UM:g} um of the centre) or nearest to it, "
-        "and their spare flops by kind")
+        f"and their {free}spare flops by kind")
     say(table(["unit", "inside", "nearest"] + list(FLOP_KINDS) + ["clusters"], rows))
     say()
 
     # Spares within reach
-    columns = [f"{kind} flop" for kind in FLOP_KINDS] + [short for _, short in SPARE_KINDS]
-    rows = []
+    flop_columns = [f"{kind} flop" for kind in FLOP_KINDS]
+    columns = flop_columns + (["clocked flop"] if opened else []) + [short for _, short in SPARE_KINDS]
+    lines = []
     for name, _ in UNITS:
         grid = grids.get(name)
         reached = [(kind, cluster) for point, kind, cluster in spares if grid and grid.within(point, arguments.radius)]
         counts = Counter(kind for kind, _ in reached)
-        rows.append([name, len({cluster for _, cluster in reached})] + [counts[column] for column in columns])
-    say(f"Spare cells within {arguments.radius:g} um of a unit's logic cells, by kind")
-    say(table(["unit", "clusters"] + columns, rows))
+        lines.append([name, len({cluster for _, cluster in reached})] + [counts[column] for column in columns])
+    if taken_rows:
+        say(f"Free spare cells within {arguments.radius:g} um of a unit's logic cells, by kind, which the next "
+            "change can still take")
+    else:
+        say(f"Spare cells within {arguments.radius:g} um of a unit's logic cells, by kind")
+    say(table(["unit", "clusters"] + columns, lines))
     say()
 
-    if empty or not centres:
+    # Taken spares within reach
+    if taken_rows:
+        columns = flop_columns + [short for _, short in SPARE_KINDS]
+        lines = []
+        for name, _ in UNITS:
+            grid = grids.get(name)
+            reached = [(kind, cluster) for point, kind, cluster in used
+                       if grid and grid.within(point, arguments.radius)]
+            counts = Counter(kind for kind, _ in reached)
+            clusters = " ".join(str(cluster) for cluster in sorted({cluster for _, cluster in reached}))
+            lines.append([name, clusters or "-"] + [counts[column] for column in columns])
+        say(f"Spare cells taken by the change within {arguments.radius:g} um of a unit's logic cells, by kind")
+        say(table(["unit", "clusters"] + columns, lines))
+        say()
+        for problem in unlisted:
+            say(problem)
+        if unlisted:
+            say()
+
+    if empty or not centres or unlisted:
         what = [f"no logic cell in {', '.join(empty)}"] if empty else []
         what += [] if centres else ["no spare cluster in the layout"]
+        what += [f"{len(unlisted)} differences between the table and the layout's spares in use"] if unlisted else []
         say(f"FAIL: {'; '.join(what)}, {time.monotonic() - started:.1f} s")
         write_report(arguments.out)
         sys.exit(1)

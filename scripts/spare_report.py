@@ -36,9 +36,14 @@ TRACE_LIMIT = 400
 
 COLUMNS = ("cells", "fixed", "place", "ties", "clock", "reset", "scan")
 DAMAGES = ("moved", "resized", "wrong-gate", "missing-tie", "not-fixed", "wrong-parent", "wrong-reset", "open-scan")
+TAKEN_COLUMN = "taken"
+TAKEN_DAMAGES = ("taken-on-tie", "tie-loaded", "gate-shut", "swapped-pins")
+FLOP_INDEX = re.compile(r"flop\[(\d+)\]")
+INVERTER = re.compile(r"sg13g2_inv_\w+")
 
 Component = namedtuple("Component", "master status x y orient")
 Master = namedtuple("Master", "width height kind pins")
+Take = namedtuple("Take", "inst pin reference_inst reference_pin line")
 
 
 class ReadError(Exception):
@@ -261,6 +266,117 @@ def read_places(path):
     return [(values[index], values[index + 1]) for index in range(0, len(values), 2)], float(width.group(1))
 
 
+# Pin table of a metal-only change
+def read_taken(path):
+    rows = []
+    seen = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        tokens = line.split()
+        if len(tokens) != 4:
+            raise ReadError(f"{path}:{number}: {len(tokens)} fields, a pin and its reference pin take 4")
+        key = (plain(tokens[0]), tokens[1])
+        if key in seen:
+            raise ReadError(f"{path}:{number}: {key[0]} {key[1]} is already taken on line {seen[key]}")
+        seen[key] = number
+        rows.append(Take(key[0], key[1], plain(tokens[2]), tokens[3], number))
+    if not rows:
+        raise ReadError(f"{path}: no pins")
+    return rows
+
+
+# Constant expressions of the RTL
+# Only the forms that the cluster loop's parameters use are read, which are
+# sized literals, comparisons, table indices and the conditional operator.
+def python_expression(text):
+    text = text.strip()
+    while text.startswith("(") and text.endswith(")") and closing(text, 0) == len(text) - 1:
+        text = text[1:-1].strip()
+    depth = 0
+    question = None
+    nested = 0
+    for index, character in enumerate(text):
+        if character in "([{":
+            depth += 1
+        elif character in ")]}":
+            depth -= 1
+        elif depth == 0 and character == "?":
+            if question is None:
+                question = index
+            else:
+                nested += 1
+        elif depth == 0 and character == ":" and question is not None:
+            if nested:
+                nested -= 1
+                continue
+            condition = python_expression(text[:question])
+            chosen = python_expression(text[question + 1:index])
+            other = python_expression(text[index + 1:])
+            return f"(({chosen}) if ({condition}) else ({other}))"
+    text = re.sub(r"\d*'[bB]([01_]+)", lambda found: str(int(found.group(1).replace("_", ""), 2)), text)
+    text = re.sub(r"\d*'[dD]([0-9_]+)", lambda found: str(int(found.group(1).replace("_", ""))), text)
+    text = re.sub(r"\d*'[hH]([0-9a-fA-F_]+)", lambda found: str(int(found.group(1).replace("_", ""), 16)), text)
+    return text.replace("&&", " and ").replace("||", " or ")
+
+
+def closing(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+    return -1
+
+
+def evaluate(expression, names):
+    try:
+        return int(eval(python_expression(expression), {"__builtins__": {}}, names))
+    except Exception as error:
+        raise ReadError(f"cannot evaluate {expression.strip()!r}: {error}") from error
+
+
+# Spares that the RTL takes
+# The cluster loop of the top passes TAKEN (a mask of the cluster's flops)
+# and OPEN (the group's gate enabled from the cluster's first inverter) to
+# the spare module. A top without them takes no spare.
+def read_rtl_takes(path, tables):
+    text = "\n".join(line.split("//")[0] for line in Path(path).read_text().splitlines())
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    names = {name: int(value) for name, value in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text)}
+    names.update({name: values for name, values in tables.items() if isinstance(values, list)})
+    loop = re.search(r"for\s*\(\s*genvar\s+(\w+)\s*=[^)]*\)\s*begin\s*:\s*spare_clusters\b", text)
+    if not loop:
+        raise ReadError(f"{path}: no spare_clusters loop")
+    body = text[loop.end():]
+    instance = re.search(r"hdm_spare\s*#\s*\((.*?)\)\s*cluster_cells\s*\(", body, re.S)
+    if not instance:
+        raise ReadError(f"{path}: no hdm_spare instance in the spare_clusters loop")
+    local = re.findall(r"localparam\s+(?:bit|int|logic\s*(?:\[[^\]]*\])?)\s*(\w+)\s*=\s*([^;]+);",
+                       body[:instance.start()])
+    overrides = {}
+    for found in re.finditer(r"\.(\w+)\s*\(", instance.group(1)):
+        end = closing(instance.group(1), found.end() - 1)
+        if end < 0:
+            raise ReadError(f"{path}: unbalanced parameter .{found.group(1)}")
+        overrides[found.group(1)] = instance.group(1)[found.end():end]
+    flops = set()
+    opened = set()
+    for cluster in range(tables["SPARE_CLUSTERS"]):
+        values = dict(names)
+        values[loop.group(1)] = cluster
+        for name, expression in local:
+            values[name] = evaluate(expression, values)
+        mask = evaluate(overrides["TAKEN"], values) if "TAKEN" in overrides else 0
+        flops.update((cluster, index) for index in range(mask.bit_length()) if mask >> index & 1)
+        if "OPEN" in overrides and evaluate(overrides["OPEN"], values):
+            opened.add(cluster)
+    return flops, opened, "TAKEN" in overrides or "OPEN" in overrides
+
+
 # Cells of the spare module
 # Every flop is named by its scan twin, which the floorplan swaps in, and the
 # module's own tie gives way to the layout's tie for each input.
@@ -419,6 +535,12 @@ def describe(source):
     return f"port {source[1]}" if source[0] == "PIN" else f"{source[0]} {source[1]}"
 
 
+def component_text(component):
+    if component is None:
+        return "missing"
+    return f"{component.master} {component.status} at ({component.x}, {component.y}) {component.orient}"
+
+
 # Window of a cluster's centre
 # A cluster fills rows of up to row_width from a corner snapped down to the
 # site grid, so its centre lies up to one site plus half the widest cell west
@@ -476,12 +598,99 @@ def parent_kind(parent):
     return {0: "core_clk, ungated", 1: "fabric_clk"}.get(parent, "stall-gated")
 
 
+def cluster_of(inst):
+    found = CLUSTER_NAME.fullmatch(inst)
+    return (int(found.group(1)), found.group(2)) if found else (None, None)
+
+
+# Spares that a change takes
+# Every pin of the table must lie on the net that its reference pin has in
+# the base layout. A spare input that the table moves leaves its tie behind,
+# which must stay in place with nothing on its output.
+class Taken:
+    def __init__(self, rows, base, masters, plan, rtl_takes, path, base_path):
+        self.rows = rows
+        self.base = base
+        self.plan = plan
+        self.path = path
+        self.base_path = base_path
+        self.pins = {(row.inst, row.pin): row for row in rows}
+        self.problems = []
+        self.expected = {}
+        self.ties = {}
+        self.cluster_rows = defaultdict(list)
+        self.cells = set()
+        self.openers = {}
+        netlist = Netlist(base, masters)
+
+        # Nets of the reference pins
+        for row in rows:
+            net = base.pin_net.get((row.reference_inst, row.reference_pin))
+            if net is None:
+                self.problems.append(f"line {row.line}: reference pin {row.reference_inst} {row.reference_pin} "
+                                     f"is on no net in {base_path}")
+            else:
+                self.expected[(row.inst, row.pin)] = net
+            if row.inst not in base.components:
+                self.problems.append(f"line {row.line}: {row.inst} is not in {base_path}")
+            elif netlist.direction(row.inst, row.pin) != "INPUT":
+                self.problems.append(f"line {row.line}: {row.inst} {row.pin} is not an input")
+            cluster, _ = cluster_of(row.inst)
+            if cluster is None:
+                cluster, _ = cluster_of(row.reference_inst)
+            self.cluster_rows[cluster].append(row)
+
+        # Taken cells, their ties and the opened gates
+        for row in rows:
+            for inst in (row.inst, row.reference_inst):
+                cluster, short = cluster_of(inst)
+                if cluster is not None and short in plan.common:
+                    self.cells.add(inst)
+            cluster, short = cluster_of(row.inst)
+            if cluster is None:
+                continue
+            if short == GROUP_GATE and row.pin == "GATE":
+                self.openers[plan.group(cluster)] = row
+                continue
+            drivers = netlist.drivers(base.pin_net.get((row.inst, row.pin)))
+            tie = drivers[0][0] if len(drivers) == 1 else None
+            if tie and cluster_of(tie)[0] == cluster and TIE_NAME.fullmatch(cluster_of(tie)[1] or "") and \
+                    netlist.master(tie) == TIE:
+                self.ties[(row.inst, row.pin)] = tie
+            else:
+                self.problems.append(f"line {row.line}: {row.inst} {row.pin} is not on a tie of its cluster in "
+                                     f"{base_path}")
+        self.flops = {inst for inst in self.cells if cluster_of(inst)[1] in plan.flops}
+
+        # Against the RTL
+        rtl_flops, rtl_opened, named = rtl_takes
+        flops = {(cluster_of(inst)[0], int(FLOP_INDEX.match(cluster_of(inst)[1]).group(1))) for inst in self.flops
+                 if (inst, "D") in self.pins}
+        opened = {plan.tables["SPARE_GATE_CLUSTER"][group] for group in self.openers}
+        if not named:
+            self.problems.append("the RTL passes no TAKEN or OPEN to its clusters")
+        for cluster, index in sorted(flops - rtl_flops):
+            self.problems.append(f"the table takes flop[{index}] of cluster {cluster}, the RTL does not")
+        for cluster, index in sorted(rtl_flops - flops):
+            self.problems.append(f"the RTL takes flop[{index}] of cluster {cluster}, the table does not")
+        for cluster in sorted(opened - rtl_opened):
+            self.problems.append(f"the table opens the gate of cluster {cluster}, the RTL does not")
+        for cluster in sorted(rtl_opened - opened):
+            self.problems.append(f"the RTL opens the gate of cluster {cluster}, the table does not")
+
+    def clusters(self):
+        return sorted({cluster_of(inst)[0] for inst in self.cells} |
+                      {self.plan.tables["SPARE_GATE_CLUSTER"][group] for group in self.openers})
+
+
 # Every check of one layout
 class Checker:
-    def __init__(self, design, masters, sites, plan):
+    def __init__(self, design, masters, sites, plan, taken=None):
         self.design = design
         self.masters = masters
         self.plan = plan
+        self.taken = taken
+        self.columns = COLUMNS + ((TAKEN_COLUMN,) if taken else ())
         self.netlist = Netlist(design, masters)
         site = sites.get("CoreSite") or next(iter(sites.values()))
         self.site_width, self.row_height = site
@@ -508,6 +717,8 @@ class Checker:
                 problems.append(f"group {group}: its gate cluster {cluster} belongs to group "
                                 f"{self.plan.group(cluster)}")
         problems += self.check_stall_gates()
+        if self.taken:
+            problems += self.taken.problems + self.compare_base()
         for cluster in range(self.plan.clusters):
             results[cluster] = self.check_cluster(cluster, members.get(cluster, {}))
         return results, problems
@@ -548,7 +759,7 @@ class Checker:
     def check_cluster(self, cluster, members):
         prefix = CLUSTER_PREFIX.format(cluster)
         plan = self.plan.cells(cluster)
-        result = {column: [] for column in COLUMNS}
+        result = {column: [] for column in self.columns}
         result["offset"] = None
 
         # Cells and masters
@@ -620,6 +831,8 @@ class Checker:
                 if direction != "INPUT" or pin in wired:
                     continue
                 tied += 1
+                if self.taken and (prefix + name, pin) in self.taken.pins:
+                    continue
                 net = self.design.pin_net.get((prefix + name, pin))
                 if net is None:
                     result["ties"].append(f"{name} {pin} is unconnected")
@@ -637,7 +850,11 @@ class Checker:
                 others = [load for load in self.netlist.loads(net) if load != (prefix + name, pin)]
                 if others:
                     result["ties"].append(f"{found.group(2)} drives {len(others)} more: {describe(others[0])}")
+        released = {cluster_of(tie)[1] for key, tie in self.taken.ties.items()
+                    if cluster_of(key[0])[0] == cluster} if self.taken else set()
         for name in sorted(ties):
+            if name in released:
+                continue
             if not used[name]:
                 result["ties"].append(f"{name} drives no spare input")
             elif used[name] > 1:
@@ -648,6 +865,8 @@ class Checker:
         # Free outputs
         for name, component in sorted(cells.items()):
             if name in self.plan.flops or name in self.plan.gated:
+                continue
+            if self.taken and prefix + name in self.taken.cells:
                 continue
             for pin in self.output_pins(component.master):
                 net = self.design.pin_net.get((prefix + name, pin))
@@ -686,7 +905,124 @@ class Checker:
             if name not in cells:
                 continue
             result["scan"] += self.check_scan(prefix + name)
+
+        if self.taken:
+            result[TAKEN_COLUMN] = self.check_taken(cluster)
         return result
+
+    # Cells and nets against the base layout
+    # A metal-only change keeps every cell in place and moves no pin but those
+    # of its table. Net names are compared, which holds while the change
+    # renames no net.
+    def compare_base(self):
+        problems = []
+        base = self.taken.base
+        changed = sorted(name for name in set(base.components) | set(self.design.components)
+                         if base.components.get(name) != self.design.components.get(name))
+        if changed:
+            first = changed[0]
+            problems.append(f"{len(changed)} components differ from {self.taken.base_path}, first {first}: "
+                            f"{component_text(base.components.get(first))} there, "
+                            f"{component_text(self.design.components.get(first))} here")
+        moved = sorted(key for key in set(base.pin_net) | set(self.design.pin_net)
+                       if key not in self.taken.pins and base.pin_net.get(key) != self.design.pin_net.get(key))
+        if moved:
+            first = moved[0]
+            problems.append(f"{len(moved)} pins outside the table have other nets than in {self.taken.base_path}, "
+                            f"first {first[0]} {first[1]}: {base.pin_net.get(first) or 'no net'} there, "
+                            f"{self.design.pin_net.get(first) or 'no net'} here")
+        return problems
+
+    def tied(self, inst, pin):
+        drivers = self.netlist.drivers(self.design.pin_net.get((inst, pin)))
+        if len(drivers) != 1 or drivers[0][0] == "PIN":
+            return False
+        tie_cluster, tie_name = cluster_of(drivers[0][0])
+        return tie_cluster == cluster_of(inst)[0] and TIE_NAME.fullmatch(tie_name or "") is not None and \
+            self.netlist.master(drivers[0][0]) == TIE
+
+    # Clock of a spare group in the layout
+    def group_clock(self, group):
+        cluster = self.plan.tables["SPARE_GATE_CLUSTER"][group]
+        prefix = CLUSTER_PREFIX.format(cluster)
+        gate = prefix + GROUP_GATE
+        register = prefix + ENABLE_REGISTER
+        drivers = self.netlist.drivers(self.design.pin_net.get((gate, "GATE")))
+        if len(drivers) != 1:
+            return "unknown", f"GATE has {len(drivers)} drivers"
+        driver = drivers[0]
+        if driver == (register, "Q"):
+            if self.tied(register, "D"):
+                return "shut", "shut, the enable register on its tie"
+            source = self.netlist.drivers(self.design.pin_net.get((register, "D")))
+            return "enabled", f"the enable register loads {describe(source[0]) if len(source) == 1 else 'nothing'}"
+        if driver[0] != "PIN" and INVERTER.fullmatch(self.netlist.master(driver[0]) or "") and \
+                self.tied(driver[0], "A"):
+            return "open", f"runs from the reset, GATE from {self.short(driver[0])} of cluster " \
+                           f"{cluster_of(driver[0])[0]} on its tie"
+        return "enabled", f"GATE from {describe(driver)}"
+
+    def row_problems(self, row):
+        key = (row.inst, row.pin)
+        name = self.short(row.inst)
+        expected = self.taken.expected.get(key)
+        if expected is None:
+            return []
+        if row.inst not in self.design.components:
+            return [f"{name} is missing"]
+        problems = []
+        net = self.design.pin_net.get(key)
+        if net != expected:
+            problems.append(f"{name} {row.pin} is on {net or 'no net'}, not on {expected} of "
+                            f"{self.short(row.reference_inst)} {row.reference_pin}")
+        tie = self.taken.ties.get(key)
+        if tie is not None:
+            what = f"{self.short(tie)}, the tie of {name} {row.pin},"
+            if tie not in self.design.components:
+                problems.append(f"{what} is missing")
+            elif self.netlist.master(tie) != TIE:
+                problems.append(f"{what} is {self.netlist.master(tie)}, not {TIE}")
+            else:
+                loads = self.netlist.loads(self.design.pin_net.get((tie, "L_LO")))
+                if loads:
+                    problems.append(f"{what} drives {len(loads)}: {describe(loads[0])}")
+        return problems
+
+    def check_taken(self, cluster):
+        problems = []
+        prefix = CLUSTER_PREFIX.format(cluster)
+        group = self.plan.group(cluster)
+        for row in self.taken.cluster_rows.get(cluster, []):
+            problems += self.row_problems(row)
+
+        # Opened gate
+        opener = self.taken.openers.get(group)
+        if opener is not None and self.plan.holds_gate(cluster):
+            wanted = (opener.reference_inst, opener.reference_pin)
+            drivers = self.netlist.drivers(self.design.pin_net.get((opener.inst, "GATE")))
+            if drivers != [wanted]:
+                shown = ", ".join(describe(driver) for driver in drivers) or "nothing"
+                problems.append(f"gate GATE is driven by {shown}, not {self.short(wanted[0])} {wanted[1]}")
+            elif INVERTER.fullmatch(self.netlist.master(wanted[0]) or "") and \
+                    (wanted[0], "A") not in self.taken.pins and not self.tied(wanted[0], "A"):
+                problems.append(f"{self.short(wanted[0])} A, which opens the gate, is not on a tie of its cluster")
+
+        # Taken flops and outputs
+        state, _ = self.group_clock(group)
+        for inst in sorted(self.taken.cells):
+            if not inst.startswith(prefix):
+                continue
+            if inst in self.taken.flops:
+                if state == "shut":
+                    problems.append(f"{self.short(inst)} is taken, but the clock of group {group} is shut")
+                continue
+            component = self.design.components.get(inst)
+            if component is None or component.master not in self.masters:
+                continue
+            for pin in self.output_pins(component.master):
+                if not self.netlist.loads(self.design.pin_net.get((inst, pin))):
+                    problems.append(f"{self.short(inst)} is taken, but {pin} drives nothing")
+        return problems
 
     def tie_count(self, cluster):
         count = 0
@@ -716,8 +1052,9 @@ class Checker:
             if source != wanted or inversions % 2:
                 problems.append(f"{self.short(name)} CLK comes from {describe(source)} with {inversions} "
                                 f"inversions, not {describe(wanted)}{', ' + error if error else ''}")
+        opened = self.taken is not None and (gate, "GATE") in self.taken.pins
         source, inversions, error = self.netlist.trace_back(gate, "GATE")
-        if source != (register, "Q") or inversions % 2:
+        if not opened and (source != (register, "Q") or inversions % 2):
             problems.append(f"gate GATE comes from {describe(source)} with {inversions} inversions, "
                             f"not the enable register's Q{', ' + error if error else ''}")
         problems += self.check_scan_enable(gate)
@@ -780,8 +1117,8 @@ def table(header, rows):
 def failures(results, problems):
     found = [("design", "global", problem) for problem in problems]
     for cluster, result in sorted(results.items()):
-        for column in COLUMNS:
-            for problem in result[column]:
+        for column in COLUMNS + (TAKEN_COLUMN,):
+            for problem in result.get(column, ()):
                 found.append((cluster, column, problem))
     return found
 
@@ -792,7 +1129,8 @@ def report(checker, results, problems):
     lines = []
 
     # Cluster table
-    header = ["cluster", "group", "parent", "gate", "count", "dx um", "dy um"] + list(COLUMNS) + ["result"]
+    columns = checker.columns
+    header = ["cluster", "group", "parent", "gate", "count", "dx um", "dy um"] + list(columns) + ["result"]
     rows = []
     for cluster, result in sorted(results.items()):
         offset = result["offset"]
@@ -801,8 +1139,8 @@ def report(checker, results, problems):
                      sum(1 for name in checker.design.components
                          if name.startswith(CLUSTER_PREFIX.format(cluster))),
                      f"{offset[0]:+.2f}" if offset else "-", f"{offset[1]:+.2f}" if offset else "-"]
-                    + ["ok" if not result[column] else f"FAIL {len(result[column])}" for column in COLUMNS]
-                    + ["PASS" if not any(result[column] for column in COLUMNS) else "FAIL"])
+                    + ["ok" if not result[column] else f"FAIL {len(result[column])}" for column in columns]
+                    + ["PASS" if not any(result[column] for column in columns) else "FAIL"])
     lines.append(table(header, rows))
     lines.append("")
 
@@ -872,6 +1210,8 @@ def report(checker, results, problems):
     lines.append("Stall-gated spare flops by region: " + ", ".join(
         f"region {region} {count}" for region, count in sorted(regions.items())))
     lines.append("")
+    if checker.taken:
+        lines += taken_report(checker)
 
     # Differences
     found = failures(results, problems)
@@ -884,8 +1224,105 @@ def report(checker, results, problems):
     return found
 
 
+def taken_report(checker):
+    plan = checker.plan
+    taken = checker.taken
+    design = checker.design
+    netlist = checker.netlist
+    lines = []
+
+    # Pins of the table
+    rows = []
+    for cluster in sorted(taken.cluster_rows, key=lambda value: (value is None, value or 0)):
+        for row in taken.cluster_rows[cluster]:
+            tie = taken.ties.get((row.inst, row.pin))
+            rows.append(["-" if cluster is None else cluster, checker.short(row.inst),
+                         netlist.master(row.inst) or "missing", row.pin,
+                         design.pin_net.get((row.inst, row.pin)) or "-",
+                         f"{checker.short(row.reference_inst)} {row.reference_pin}",
+                         checker.short(tie) if tie else "-",
+                         "FAIL" if checker.row_problems(row) else "ok"])
+    lines.append(f"Pins taken by {taken.path}, each on the net that its reference pin has in {taken.base_path}, "
+                 "and the tie that each spare input leaves")
+    lines.append(table(["cluster", "pin of", "master", "pin", "net", "reference pin", "tie left open", "result"],
+                       rows))
+    lines.append("")
+
+    # Outputs of the taken spares
+    rows = []
+    for inst in sorted(taken.cells, key=lambda name: (cluster_of(name)[0], cluster_of(name)[1])):
+        master = netlist.master(inst)
+        if master not in checker.masters:
+            rows.append([cluster_of(inst)[0], checker.short(inst), master or "missing", "-", "-", "-", "-"])
+            continue
+        for pin in checker.output_pins(master):
+            net = design.pin_net.get((inst, pin))
+            loads = netlist.loads(net)
+            rows.append([cluster_of(inst)[0], checker.short(inst), master, pin, net or "-", len(loads),
+                         describe(loads[0]) if loads else "-"])
+    lines.append("Outputs of the taken spares")
+    lines.append(table(["cluster", "cell", "master", "pin", "net", "loads", "first load"], rows))
+    lines.append("")
+
+    # Spare clocks
+    rows = []
+    running = []
+    for group in range(plan.tables["SPARE_GROUPS"]):
+        clusters = [cluster for cluster in range(plan.clusters) if plan.group(cluster) == group]
+        names = [CLUSTER_PREFIX.format(cluster) + name for cluster in clusters for name in plan.flops]
+        present = [name for name in names if name in design.components]
+        used = [name for name in present if name in taken.flops]
+        state, text = checker.group_clock(group)
+        if state != "shut":
+            running.append(group)
+        rows.append([group, plan.tables["SPARE_GATE_CLUSTER"][group], " ".join(str(value) for value in clusters),
+                     parent_name(plan.tables["SPARE_PARENT"][group]), len(present), len(used),
+                     len(present) - len(used), text])
+    lines.append("Spare flops by group and the clock of each group")
+    lines.append(table(["group", "gate cluster", "clusters", "parent", "flops", "taken", "free", "clock"], rows))
+    lines.append("")
+
+    # Spares that stay free
+    kinds = sorted(set(plan.common.values()))
+    touched = taken.clusters()
+    rows = []
+    totals = Counter()
+    used = Counter()
+    others = Counter()
+    for cluster in range(plan.clusters):
+        free = Counter()
+        for name, master in plan.common.items():
+            inst = CLUSTER_PREFIX.format(cluster) + name
+            if inst not in design.components:
+                continue
+            if inst in taken.cells:
+                used[master] += 1
+            else:
+                free[master] += 1
+        totals.update(free)
+        if cluster in touched:
+            rows.append([cluster] + [free[master] for master in kinds] + [sum(free.values())])
+        else:
+            others.update(free)
+    rows.append([f"other {plan.clusters - len(touched)}"] + [others[master] for master in kinds]
+                + [sum(others.values())])
+    rows.append(["all free"] + [totals[master] for master in kinds] + [sum(totals.values())])
+    rows.append(["taken"] + [used[master] for master in kinds] + [sum(used.values())])
+    lines.append("Spares that stay free, by cluster and master (sg13g2_ left off), with the taken ones below")
+    lines.append(table(["cluster"] + [master.replace("sg13g2_", "") for master in kinds] + ["all"], rows))
+    lines.append("")
+    lines.append(f"{len(taken.cells)} spare cells taken in clusters {', '.join(str(value) for value in touched)}, "
+                 f"{len(taken.flops)} of them flops, by {len(taken.rows)} pins; the clocks of "
+                 f"{len(running)} of {plan.tables['SPARE_GROUPS']} groups run"
+                 f"{' (group ' + ', '.join(str(value) for value in running) + ')' if running else ''}")
+    lines.append("")
+    return lines
+
+
 # Damaged copies
-def damage(design, plan, kind):
+def damage(design, plan, kind, taken=None):
+    if kind in TAKEN_DAMAGES:
+        return damage_taken(design, plan, kind, taken)
     damaged = design.copy()
     clusters = plan.clusters
     if kind == "moved":
@@ -939,17 +1376,56 @@ def damage(design, plan, kind):
     raise ValueError(kind)
 
 
-def self_test(design, masters, sites, plan, kinds):
-    clean = set(failures(*Checker(design, masters, sites, plan).run()))
+# Damages of taken spares
+def damage_taken(design, plan, kind, taken):
+    damaged = design.copy()
+    tied = [row for row in taken.rows if (row.inst, row.pin) in taken.ties]
+    if kind == "taken-on-tie":
+        row = tied[0]
+        cluster, short = cluster_of(row.inst)
+        damaged.connect(row.inst, row.pin, taken.base.pin_net[(row.inst, row.pin)])
+        return damaged, f"cluster {cluster} {short} {row.pin} moved back onto its tie", cluster, TAKEN_COLUMN
+    if kind == "tie-loaded":
+        row = tied[0]
+        cluster, short = cluster_of(row.inst)
+        tie = taken.ties[(row.inst, row.pin)]
+        prefix = CLUSTER_PREFIX.format(cluster)
+        load = next((prefix + name, pin) for name in sorted(plan.common) if prefix + name not in taken.cells
+                    for pin in ("A", "A1", "B") if (prefix + name, pin) in design.pin_net)
+        damaged.connect(*load, design.pin_net[(tie, "L_LO")])
+        return damaged, f"cluster {cluster} {cluster_of(tie)[1]}, the tie of {short} {row.pin}, given the load " \
+                        f"{cluster_of(load[0])[1]} {load[1]}", cluster, TAKEN_COLUMN
+    if kind == "gate-shut":
+        group, row = next(iter(sorted(taken.openers.items())))
+        cluster = plan.tables["SPARE_GATE_CLUSTER"][group]
+        damaged.connect(row.inst, row.pin, taken.base.pin_net[(row.inst, row.pin)])
+        return damaged, f"cluster {cluster} gate GATE put back on the enable register's Q", cluster, TAKEN_COLUMN
+    if kind == "swapped-pins":
+        by_cell = defaultdict(list)
+        for row in tied:
+            by_cell[row.inst].append(row)
+        first, second = next(rows[:2] for rows in by_cell.values()
+                             if len(rows) > 1 and taken.expected.get((rows[0].inst, rows[0].pin)) !=
+                             taken.expected.get((rows[1].inst, rows[1].pin)))
+        cluster, short = cluster_of(first.inst)
+        damaged.connect(first.inst, first.pin, design.pin_net[(second.inst, second.pin)])
+        damaged.connect(second.inst, second.pin, design.pin_net[(first.inst, first.pin)])
+        return damaged, f"cluster {cluster} {short} {first.pin} and {second.pin} swapped", cluster, TAKEN_COLUMN
+    raise ValueError(kind)
+
+
+def self_test(design, masters, sites, plan, kinds, taken=None):
+    clean = set(failures(*Checker(design, masters, sites, plan, taken).run()))
     say(f"Undamaged layout: {len(clean)} differences")
     caught = 0
     for kind in kinds:
         try:
-            damaged, what, cluster, column = damage(design, plan, kind)
+            damaged, what, cluster, column = damage(design, plan, kind, taken)
         except (KeyError, StopIteration, IndexError, AttributeError, TypeError) as error:
             say(f"damage {kind}: MISSED, the layout has no place for it ({error!r})")
             continue
-        found = [item for item in failures(*Checker(damaged, masters, sites, plan).run()) if item not in clean]
+        found = [item for item in failures(*Checker(damaged, masters, sites, plan, taken).run())
+                 if item not in clean]
         expected = [item for item in found if item[0] == cluster and item[1] == column]
         if expected:
             caught += 1
@@ -975,21 +1451,34 @@ def main():
     parser.add_argument("--lef", type=Path, action="append",
                         help="cell views (default: the kit's standard cells and SRAMs)")
     parser.add_argument("--out", type=Path, help="report file")
-    parser.add_argument("--damage", choices=DAMAGES + ("all",),
+    parser.add_argument("--damage", choices=DAMAGES + TAKEN_DAMAGES + ("all",),
                         help="check damaged copies of the layout, each of which must fail")
+    parser.add_argument("--taken", type=Path,
+                        help="pin table of a metal-only change that takes spares (a pin, then its reference pin)")
+    parser.add_argument("--base", type=Path,
+                        help="routed layout whose nets the reference pins of --taken name")
     arguments = parser.parse_args()
+    if bool(arguments.taken) != bool(arguments.base):
+        parser.error("--taken and --base go together")
+    if arguments.damage in TAKEN_DAMAGES and not arguments.taken:
+        parser.error(f"--damage {arguments.damage} needs --taken")
     started = time.monotonic()
 
     # Read every input
     module = arguments.module or arguments.rtl.parent / "hdm_spare.sv"
     try:
-        for path in (arguments.def_file, arguments.rtl, module, arguments.settings):
-            if not path.is_file():
+        for path in (arguments.def_file, arguments.rtl, module, arguments.settings, arguments.taken,
+                     arguments.base):
+            if path is not None and not path.is_file():
                 raise ReadError(f"{path} is missing")
         common, gated = read_spare_module(module)
         design = read_def(arguments.def_file)
+        base = read_def(arguments.base) if arguments.base else None
+        rows = read_taken(arguments.taken) if arguments.taken else None
         lefs = arguments.lef or [CELL_LEF] + sorted(SRAM_LEF.glob("*.lef"))
         used = {component.master for component in design.components.values()}
+        if base:
+            used |= {component.master for component in base.components.values()}
         masters, sites = read_lef(lefs, used | set(common.values()) | set(gated.values()) | {TIE})
         unknown = sorted(used - set(masters) | set(common.values()) - set(masters) | set(gated.values()) - set(masters))
         if unknown:
@@ -998,12 +1487,14 @@ def main():
             raise ReadError("no SITE in the cell views")
         tables = read_tables(arguments.rtl)
         places, row_width = read_places(arguments.settings)
+        rtl_takes = read_rtl_takes(arguments.rtl, tables) if rows else None
     except (ReadError, OSError, ValueError, IndexError) as error:
         say(f"spare report: cannot read the inputs: {error}")
         say("FAIL")
         write_report(arguments.out)
         sys.exit(1)
     plan = Plan(tables, places, row_width, common, gated)
+    taken = Taken(rows, base, masters, plan, rtl_takes, arguments.taken, arguments.base) if rows else None
     say(f"Spare clusters of {arguments.def_file}")
     say(f"{len(design.components)} components, {len(design.nets)} nets, read in "
         f"{time.monotonic() - started:.1f} s; {plan.clusters} clusters, {tables['SPARE_GROUPS']} groups and "
@@ -1013,21 +1504,30 @@ def main():
         + ", ".join(f"{count} {master}" for master, count in sorted(masters_used.items()))
         + f", a {TIE} for each tied input; the gate cluster adds "
         + ", ".join(f"{name} ({master})" for name, master in sorted(gated.items())))
+    if taken:
+        flops, opened, _ = rtl_takes
+        flop_names = ", ".join(f"cluster {cluster} flop[{index}]" for cluster, index in sorted(flops))
+        gate_names = ", ".join(f"cluster {cluster}" for cluster in sorted(opened))
+        say(f"{len(rows)} pins taken in {arguments.taken}, their reference pins' nets from {arguments.base} "
+            f"({len(base.components)} components, {len(base.nets)} nets); the RTL takes {len(flops)} flops"
+            f"{f' ({flop_names})' if flops else ''} and opens {len(opened)} gate{'' if len(opened) == 1 else 's'}"
+            f"{f' ({gate_names})' if opened else ''}")
     say()
 
     if arguments.damage:
-        kinds = DAMAGES if arguments.damage == "all" else (arguments.damage,)
-        caught = self_test(design, masters, sites, plan, kinds)
+        kinds = (DAMAGES + (TAKEN_DAMAGES if taken else ())) if arguments.damage == "all" else (arguments.damage,)
+        caught = self_test(design, masters, sites, plan, kinds, taken)
         say(f"{caught} of {len(kinds)} damages failed the check, {time.monotonic() - started:.1f} s")
         say("PASS" if caught == len(kinds) else "FAIL")
         write_report(arguments.out)
         sys.exit(0 if caught == len(kinds) else 1)
 
-    checker = Checker(design, masters, sites, plan)
+    checker = Checker(design, masters, sites, plan, taken)
     results, problems = checker.run()
     found = report(checker, results, problems)
     failed = sorted({item[0] for item in found if item[0] != "design"})
-    say(f"{plan.clusters - len(failed)} of {plan.clusters} clusters as planned, {len(found)} differences, "
+    touched = f", spares taken in clusters {', '.join(str(value) for value in taken.clusters())}" if taken else ""
+    say(f"{plan.clusters - len(failed)} of {plan.clusters} clusters as planned{touched}, {len(found)} differences, "
         f"{time.monotonic() - started:.1f} s")
     if found:
         say(f"FAIL: {len(found)} differences in {len(failed)} clusters"
