@@ -1911,3 +1911,15 @@ metal-reach: build/metal/src.done
 	@mkdir -p $(METAL_OWN)
 	python3 -u scripts/spare_reach.py --def $(METAL_FINAL)/route.def --rtl $(METAL_SRC)/rtl/hdm.sv \
 		--taken metal/spares.txt --out $(METAL_OWN)/spare_reach.txt
+
+# Mutants of the restart flag
+# Each mutant changes one line that release 1.5's change adds, in a copy of
+# the patched RTL, and runs the directed restart cases, the workload and the
+# config case. A survivor or a mutant that does not build fails the target.
+.PHONY: metal-restart-mutants
+
+metal-restart-mutants: build/metal/src.done
+	@mkdir -p $(METAL_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/restart_mutants.py --source $(METAL_SRC) --patch metal/rtl.patch \
+		--work $(METAL_OWN)/restart_mutants --out $(METAL_OWN)/restart_mutants.txt 2>&1 \
+		| tee $(METAL_OWN)/restart_mutants.log
