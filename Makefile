@@ -99,7 +99,8 @@ runs/routed.png: build/stamps/routed-picture.sha256
 
 ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants \
 		grade-formal grade-products grade-early grade-equivalence power-bench power-mutants spare-bench \
-		spare-mutants survivors-bench
+		spare-mutants survivors-bench metal-cases metal-bench metal-mutants metal-checker-fail \
+		metal-restart-mutants
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -227,26 +228,29 @@ sram-cones:
 	$(LAYOUT) scripts/sram_cones.tcl 2>&1 | tee build/own/sram_cones.log
 
 # Full sign-off
-# Rebuilds both releases and the 140 MHz grade to GDS, runs the sign-off
-# command on each and then the own checks, the mutant proofs and the timing
-# record of release 1.0, and the own checks of release 1.1 and of the grade. The verdict line decides: PASS signs off,
-# OPEN leaves every miss on the pending list, FAIL and ERROR stop make.
+# Rebuilds the six configurations to GDS, runs the sign-off command on each
+# and then its own checks and hand-off views, with the mutant proofs and the
+# timing record of release 1.0. The verdict line decides: PASS signs off,
+# OPEN leaves every miss on the pending list, FAIL and ERROR stop make. Each
+# configuration's checks run in a make call of its own, so the views that
+# several of them compare with, release 1.0's and release 1.4's, are built
+# first, by the make call above them.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-140
 
-signoff: signoff-1.0 signoff-1.1 signoff-140 signoff-1.3 signoff-1.4
-	@echo "signoff: releases 1.0, 1.1, 1.2 (the 140 MHz grade), 1.3 and 1.4 passed"
+signoff: signoff-1.0 signoff-1.1 signoff-140 signoff-1.3 signoff-1.4 signoff-1.5
+	@echo "signoff: releases 1.0, 1.1, 1.2 (the 140 MHz grade), 1.3, 1.4 and 1.5 passed"
 
 signoff-1.0: build/flow/hdm.gds
 	@mkdir -p build/signoff
 	signoff run signoff/hdm.toml -j $(THREADS) 2>&1 | tee build/signoff/hdm.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm.log || { echo "signoff: no passing verdict"; exit 1; }
-	$(MAKE) own-checks formal timing-paths
+	$(MAKE) own-checks formal timing-paths handoff handoff-damage
 
-signoff-1.1: build/eco/flow/hdm.gds
+signoff-1.1: build/eco/flow/hdm.gds build/handoff/hdm.lef
 	@mkdir -p build/signoff
 	signoff run signoff/hdm-1.1.toml -j $(THREADS) --out build/signoff/hdm-1.1 2>&1 | tee build/signoff/hdm-1.1.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm-1.1.log || { echo "signoff: no passing verdict"; exit 1; }
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks eco-handoff
 
 # Hand-off views
 # Built from the routed layout for the chip's top level. Each timing view is
@@ -684,11 +688,11 @@ grade-equivalence: $(GRADE_FLOW)/place.def
 
 # Sign-off of the grade
 # The frozen table compares the grade's pins with release 1.0's routed DEF.
-signoff-140: $(GRADE_FINAL)/hdm.gds build/flow/route.def
+signoff-140: $(GRADE_FINAL)/hdm.gds build/flow/route.def build/handoff/hdm.lef
 	@mkdir -p build/signoff
 	signoff run signoff/hdm-140.toml -j $(THREADS) --out build/signoff/hdm-140 2>&1 | tee build/signoff/hdm-140.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' build/signoff/hdm-140.log || { echo "signoff: no passing verdict"; exit 1; }
-	$(MAKE) grade-checks
+	$(MAKE) grade-checks grade-handoff grade-handoff-damage
 
 # Own checks of the grade
 # They judge the grade's layout as last built and the parasitics of its last
@@ -1035,11 +1039,11 @@ power-equivalence: $(POWER_FLOW)/place.def
 # The frozen table compares the pins with release 1.0's routed DEF.
 .PHONY: signoff-1.3
 
-signoff-1.3: $(POWER_FINAL)/hdm.gds build/flow/route.def
+signoff-1.3: $(POWER_FINAL)/hdm.gds build/flow/route.def build/handoff/hdm.lef
 	@mkdir -p build/signoff
 	$(POWER_SIGNOFF) --out $(POWER_SIGNOFF_OUT) 2>&1 | tee $(POWER_SIGNOFF_OUT).log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' $(POWER_SIGNOFF_OUT).log || { echo "signoff: no passing verdict"; exit 1; }
-	$(MAKE) power-checks POWER_DIR=$(POWER_DIR)
+	$(MAKE) power-checks power-handoff power-handoff-damage POWER_DIR=$(POWER_DIR)
 
 # Own checks of release 1.3
 # They judge the layout as last built and the parasitics of its last full
@@ -1382,11 +1386,11 @@ spare-equivalence: $(SPARE_FLOW)/place.def
 # The frozen table compares the outline and pins with release 1.0's routed DEF.
 .PHONY: signoff-1.4
 
-signoff-1.4: $(SPARE_FINAL)/hdm.gds build/flow/route.def
+signoff-1.4: $(SPARE_FINAL)/hdm.gds build/flow/route.def build/handoff/hdm.lef
 	@mkdir -p build/signoff
 	$(SPARE_SIGNOFF) --out $(SPARE_SIGNOFF_OUT) 2>&1 | tee $(SPARE_SIGNOFF_OUT).log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' $(SPARE_SIGNOFF_OUT).log || { echo "signoff: no passing verdict"; exit 1; }
-	$(MAKE) spare-checks SPARE_DIR=$(SPARE_DIR)
+	$(MAKE) spare-checks spare-handoff spare-handoff-damage SPARE_DIR=$(SPARE_DIR)
 
 # Own checks of release 1.4
 # They judge the layout as last built and the parasitics of its last full
@@ -1700,11 +1704,12 @@ metal-equivalence: $(METAL_FINAL)/route.def $(METAL_NETLIST)
 # Sign-off of release 1.5
 # The frozen table compares the base layers, clock tree, pins and outline
 # with release 1.4's routed DEF.
-signoff-1.5: $(METAL_FINAL)/hdm.gds $(METAL_NETLIST) $(SPARE_FINAL)/route.def
+signoff-1.5: $(METAL_FINAL)/hdm.gds $(METAL_NETLIST) $(SPARE_FINAL)/route.def build/handoff/hdm.lef \
+		$(SPARE_HANDOFF)/hdm.lef
 	@mkdir -p build/signoff
 	$(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT) 2>&1 | tee $(METAL_SIGNOFF_OUT).log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' $(METAL_SIGNOFF_OUT).log || { echo "signoff: no passing verdict"; exit 1; }
-	$(MAKE) metal-checks
+	$(MAKE) metal-checks metal-handoff metal-handoff-damage
 
 # Own checks of release 1.5
 # They judge the layout as last built and the parasitics of its last full

@@ -203,11 +203,14 @@ against release 1.4's layout and its sign-off run X3.
 The port budgets count from 1.979 ns at the slow corner and 0.826 ns at the
 fast one on ``core_clk``, and from 1.157 ns and 0.506 ns on ``fabric_clk``.
 The functional views are at most 16 ps optimistic against sign-off (run X3,
-``scan_out[0]`` output hold at the slow corner). The shift views are 84 ps
-optimistic at the slow corner and 35 ps at the fast corner on
-``fabric_rst_n``, whose bound ignores clock latency and whose worst end is
-now on ``core_clk``, so the hand-off check fails on that port. The slack
-there is 16.4 ns. Power at the workload is 49.35 mW at the typical corner,
+``scan_out[0]`` output hold at the slow corner). In shift mode the worst end
+of ``fabric_rst_n``'s bound is a ``core_clk`` synchronizer, while the first
+path that the timer lists ends on ``fabric_clk``. The first views named that
+end's latency and were 84 ps optimistic at the slow corner and 35 ps at the
+fast one on that port. The shift ``.latency`` files written again from the
+unchanged layout add a ``capture_clock`` line for it (section Timing views
+against the block), and the port is now 12 ps and 2 ps optimistic. Only those
+two files differ from the first views of release 1.4. Power at the workload is 49.35 mW at the typical corner,
 leakage 62.30 uW at the slow corner and the static IR drop 0.141% (run X3).
 The core clock's insertion delay is 1.783 to 2.053 ns at the slow corner,
 1.905 ns on average with 0.270 ns of skew, and 0.766 to 0.981 ns at the fast
@@ -218,6 +221,48 @@ delay must balance it to release 1.4's ``.latency`` files instead.
 A metal-only change of release 1.4 keeps its cells, places and fill, so its
 abstract, pin order and outline stay, and its views are written again from
 the changed layout.
+
+Release 1.5, the restart flag
+-----------------------------
+
+Release 1.5 is release 1.4 changed in metal and vias: the status response
+header carries the interface revision in ``[23:16]`` and the restart flag in
+``[0]`` (interface specification, section Status header from release 1.5).
+Software reads the revision first. A revision of 0 is a block of release 1.4
+or earlier, whose ``[0]`` means nothing, and a revision of 1 means that
+``[0]`` is 1 exactly when the demodulator restarted since the previous status
+read was accepted, or since the core reset for the first read. Restart the
+integrated sums when it is 1. Release 1.5 has release 1.4's function
+otherwise, and its cells, places, fill, clock tree, pins, pin order and
+outline. ``make metal-handoff`` builds its views into ``build/metal/handoff/``
+and checks them against the layout and its sign-off run Z1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.5 against release 1.4
+   * - ``hdm.gds``
+     - replace: the metal and via layers of the change differ, every base
+       layer is equal (``make metal-layers``)
+   * - ``hdm.v``
+     - replace: the same cells, with 25 pins on other nets
+   * - ``hdm.lef``
+     - keep: equal to release 1.4's byte for byte
+   * - ``hdm_slow.lib``, ``hdm_fast.lib``, ``hdm_shift_slow.lib``,
+       ``hdm_shift_fast.lib`` and their ``.latency`` files
+     - replace: written from release 1.5's layout
+   * - ``hdm_slow.spef``, ``hdm_fast.spef``
+     - replace
+   * - ``hdm_func.sdc``, ``hdm_shift.sdc``
+     - replace: release 1.4's constraints, written again with the new views
+   * - ``hdm_pin_order.txt``
+     - keep: equal to release 1.0's
+
+A chip already built with release 1.4 needs new masks of the layers that
+``runs/metal-eco.rst`` lists as differing, and no other. The clock tree is
+release 1.4's, so the insertion delays and the port budgets stay within a few
+picoseconds of release 1.4's.
 
 Release 1.3, the power-recovered block
 --------------------------------------
@@ -459,7 +504,15 @@ the block a budget counts from the register nearest the mean clock arrival.
 At the top it is applied at the block's clock pin, shifted by that register's
 latency from the view's ``.latency`` file. Input budgets are reduced by the
 unloaded delay of the driving buffer, since the top times that buffer itself,
-and the reset ports' bounds by the capture register's early latency. The
+and the reset ports' bounds by the capture register's early latency. A reset
+port whose bound ends on both clocks has a ``capture`` line for the clock of
+its worst end and, where the other clock's arc would otherwise read
+optimistic, a ``capture_clock PORT:CLOCK PIN EARLY LATE`` line for that
+clock's own worst register. Bound the port's paths to that clock by that
+register's early latency in your top, with a ``set_max_delay
+-ignore_clock_latency`` from the port to the clock. Of releases 1.0 to 1.5
+only the shift views of releases 1.4 and 1.5 have such a line, for
+``fabric_rst_n`` on ``core_clk``. The
 worst port slacks then compare with the block's own sign-off (run S5) as
 below, in ns.
 

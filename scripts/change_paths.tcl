@@ -40,6 +40,15 @@ puts $out [format "%-52s %-5s %9s  %-44s %s" cell check "slack ns" startpoint en
 set worst_setup ""
 set worst_hold ""
 foreach name $cells {
+    # The opened group's gate drives a clock, whose arrivals the clock-gate
+    # report gives
+    if {[get_property [get_cells $name] ref_name] eq "sg13g2_slgcp_1"} {
+        set pin [get_pins $name/GCLK]
+        puts $out [format "%-52s %-5s %9s  %s" $name clock "" \
+            [format "gated clock arrives %.3f to %.3f ns" [get_property $pin arrival_min_rise] \
+            [get_property $pin arrival_max_rise]]]
+        continue
+    }
     set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     foreach {check delay} {setup max hold min} {
         set path [lindex [find_timing_paths -through $outputs -path_delay $delay -group_path_count 1] 0]
@@ -59,11 +68,11 @@ foreach name $cells {
     }
 }
 puts $out ""
-puts $out [format "worst setup %.3f ns, worst hold %.3f ns over %d cells" $worst_setup $worst_hold [llength $cells]]
+puts $out [format "worst setup %.3f ns, worst hold %.3f ns through the spares taken" $worst_setup $worst_hold]
 close $out
 
 # Full reports of the two worst paths each way
-set through [get_pins -of_objects [get_cells $cells] -filter "direction == output"]
+set through [get_pins -of_objects [get_cells $cells -filter "ref_name != sg13g2_slgcp_1"] -filter "direction == output"]
 report_checks -through $through -path_delay max -group_path_count 2 -fields {slew capacitance fanout} \
     -digits 3 > [file rootname $::env(CHANGE_OUT)]_setup.rpt
 report_checks -through $through -path_delay min -group_path_count 2 -fields {slew capacitance fanout} \
