@@ -154,7 +154,9 @@ routed database, which make rebuilds byte for byte from committed files.
    otherwise move neighbouring wires and the clock trunks, whatever their
    wire type or mark. The changed nets are routed globally and then in
    detail, on Metal1 to Metal5, so that TopMetal1, TopMetal2 and their vias
-   keep their masks.
+   keep their masks. The write header is taken ahead of its buffer, since
+   the buffered net runs on TopMetal1 to the write gate 330 um away, and
+   rerouting it would change TopMetal1 and TopVia1 as well.
 3. Splice: ``flow/metal_splice.py`` takes the changed nets' wiring from the
    scratch DEF and puts it into the connected DEF. It stops if a net's pins
    differ between the two, if a changed net still has wiring, or if a via
