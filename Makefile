@@ -1723,7 +1723,7 @@ METAL_PARASITICS ?= $(METAL_SIGNOFF_OUT)/parasitics
 
 metal-checks: metal-scan-sim metal-reset-sim metal-layout-figures metal-tm2-check metal-arctan-gates \
 		metal-restart-gates metal-timing-paths metal-change-paths metal-port-paths metal-sram-sides \
-		metal-clock-gates metal-report metal-reach metal-layers
+		metal-clock-gates metal-report metal-reach metal-layers metal-figures
 	@echo "metal-checks: $(words $^) passed, 0 failed"
 
 metal-scan-sim:
@@ -1928,3 +1928,54 @@ metal-restart-mutants: build/metal/src.done
 	SIMULATE="$(SIMULATE)" python3 -u scripts/restart_mutants.py --source $(METAL_SRC) --patch metal/rtl.patch \
 		--work $(METAL_OWN)/restart_mutants --out $(METAL_OWN)/restart_mutants.txt 2>&1 \
 		| tee $(METAL_OWN)/restart_mutants.log
+
+# Clock, SRAM advance and power figures of release 1.5 beside release 1.4's,
+# from both releases' layout figures and last full sign-off runs
+.PHONY: metal-figures
+metal-figures:
+	@mkdir -p $(METAL_OWN)
+	python3 -u scripts/metal_compare.py --base-figures $(SPARE_OWN)/layout_figures \
+		--figures $(METAL_OWN)/layout_figures --base-signoff $(SPARE_SIGNOFF_OUT) --signoff $(METAL_SIGNOFF_OUT) \
+		--def $(METAL_FINAL)/route.def --gate 'spare_clusters[50].cluster_cells.group_gate.gate.gate' \
+		--spares metal/spares.txt --labels 1.4 1.5 --out $(METAL_OWN)/figures.txt
+
+# Layer comparison of release 1.5 with release 1.4
+# Release 1.5 may differ from release 1.4 in the masks of Metal1 to Metal5
+# and Via1 to Via4 alone. The damage run moves one logic cell of a copy of
+# release 1.5's GDS by a site and must see the comparison fail on it, and a
+# mask list without Metal5 must fail too.
+.PHONY: metal-layers metal-picture
+
+METAL_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+metal-layers: $(METAL_FINAL)/hdm.gds $(SPARE_FINAL)/hdm.gds
+	@mkdir -p $(METAL_OWN)
+	$(PYTHON_EXE) -u scripts/gds_layers.py --base $(SPARE_FINAL)/hdm.gds --changed $(METAL_FINAL)/hdm.gds \
+		--masks "$(METAL_MASKS)" --out $(METAL_OWN)/layers.txt --damage $(METAL_OWN)/layers_damage 2>&1 \
+		| tee $(METAL_OWN)/layers.log
+	if $(PYTHON_EXE) -u scripts/gds_layers.py --base $(SPARE_FINAL)/hdm.gds --changed $(METAL_FINAL)/hdm.gds \
+		--masks "$(filter-out Metal5,$(METAL_MASKS))" --out $(METAL_OWN)/layers_masks.txt \
+		> $(METAL_OWN)/layers_masks.log 2>&1; then \
+		echo "metal-layers: a mask list without Metal5 passed"; exit 1; fi
+	grep -m1 'mask Metal5 differs' $(METAL_OWN)/layers_masks.txt
+	@echo "metal-layers: the comparison fails on a moved cell and on a mask list without Metal5"
+
+# Picture of release 1.5's routed layout, with its change marked
+# KLayout draws the GDS with the used spare cells and the changed nets' new
+# wires on marker layers, once for the whole die and once around the change.
+$(METAL_FINAL)/changed_nets.txt: $(METAL_FINAL)/connected.def ;
+
+build/stamps/metal-picture.sha256: $(METAL_FINAL)/hdm.gds $(METAL_FINAL)/route.def $(METAL_FINAL)/changed_nets.txt \
+		metal/spares.txt scripts/metal_picture.py FORCE
+	$(stamp)
+
+metal-picture: runs/metal.png runs/metal-zoom.png
+
+runs/metal.png runs/metal-zoom.png &: build/stamps/metal-picture.sha256
+	$(PYTHON_EXE) scripts/metal_picture.py --gds $(METAL_FINAL)/hdm.gds --def $(METAL_FINAL)/route.def \
+		--spares metal/spares.txt --changed-nets $(METAL_FINAL)/changed_nets.txt --out $(METAL_FINAL)/metal.png \
+		--out-zoom $(METAL_FINAL)/metal-zoom.png 2>&1 | tee $(METAL_FINAL)/metal_picture.log
+	convert $(METAL_FINAL)/metal.png -colors 32 -set comment "make metal-picture, from $(METAL_FINAL)/hdm.gds" \
+		PNG8:runs/metal.png
+	convert $(METAL_FINAL)/metal-zoom.png -colors 32 \
+		-set comment "make metal-picture, from $(METAL_FINAL)/hdm.gds" PNG8:runs/metal-zoom.png

@@ -208,7 +208,8 @@ of ``fabric_rst_n``'s bound is a ``core_clk`` synchronizer, while the first
 path that the timer lists ends on ``fabric_clk``. The first views named that
 end's latency and were 84 ps optimistic at the slow corner and 35 ps at the
 fast one on that port. The shift ``.latency`` files written again from the
-unchanged layout add a ``capture_clock`` line for it (section Timing views
+unchanged layout name that synchronizer on the ``capture`` line and add a
+``capture_clock`` line for the ``fabric_clk`` arc (section Timing views
 against the block), and the port is now 12 ps and 2 ps optimistic. Only those
 two files differ from the first views of release 1.4. Power at the workload is 49.35 mW at the typical corner,
 leakage 62.30 uW at the slow corner and the static IR drop 0.141% (run X3).
@@ -511,8 +512,9 @@ optimistic, a ``capture_clock PORT:CLOCK PIN EARLY LATE`` line for that
 clock's own worst register. Bound the port's paths to that clock by that
 register's early latency in your top, with a ``set_max_delay
 -ignore_clock_latency`` from the port to the clock. Of releases 1.0 to 1.5
-only the shift views of releases 1.4 and 1.5 have such a line, for
-``fabric_rst_n`` on ``core_clk``. The
+only the shift views of releases 1.4 and 1.5 have such a line: their
+``capture`` line for ``fabric_rst_n`` names a ``core_clk`` synchronizer and
+their ``capture_clock`` line the worst ``fabric_clk`` register. The
 worst port slacks then compare with the block's own sign-off (run S5) as
 below, in ns.
 
