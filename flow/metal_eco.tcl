@@ -8,8 +8,9 @@ set out $::env(METAL_OUT)
 set step $::env(METAL_STEP)
 
 # Top routing layer of the change
-# The change routes below TopMetal1, whose straps and vias then keep their
-# masks.
+# The change routes below TopMetal1. TopMetal1 and its vias keep their masks
+# only where no changed net had a wire there before, which the layer
+# comparison of the two GDS files checks.
 set top_layer Metal5
 file mkdir $out
 
