@@ -7,11 +7,6 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 set out $::env(METAL_OUT)
 set step $::env(METAL_STEP)
 
-# Top routing layer of the change
-# The change routes below TopMetal1. TopMetal1 and its vias keep their masks
-# only where no changed net had a wire there before, which the layer
-# comparison of the two GDS files checks.
-set top_layer Metal5
 file mkdir $out
 
 # Read the kit's LEF and a DEF of the stage before
@@ -194,9 +189,11 @@ if {$step eq "route"} {
     puts "metal eco: $held nets held as special wiring, $shapes shapes"
 
     # Route the changed nets
-    # The layer adjustments are the route stage's. The router's guides and
-    # overflow show the change's routes before detailed routing.
-    set_routing_layers -signal Metal1-$top_layer
+    # The guides and the congestion report show the change's routes before
+    # detailed routing. The change routes below TopMetal1, whose straps and
+    # vias keep their masks where no changed net had a wire there before,
+    # which the layer comparison of the two GDS files checks.
+    set_routing_layers -signal Metal1-Metal5
     global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt -verbose
     set guides [open $out/route.guide]
     set lines 0
@@ -205,7 +202,7 @@ if {$step eq "route"} {
     }
     close $guides
     puts "metal eco: $lines guide lines for [dict size $changed] changed nets"
-    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
+    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
         -verbose 1
     check_antennas -report_file $out/antenna.rpt
 
