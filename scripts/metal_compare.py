@@ -164,8 +164,8 @@ def main():
     taken = set()
     for line in arguments.spares.read_text().splitlines():
         line = line.strip()
-        if line and not line.startswith("#") and line.split()[0].startswith("spare_clusters"):
-            taken.add(line.split()[0])
+        if line and not line.startswith("#"):
+            taken.update(name for name in line.split()[0::2] if name.startswith("spare_clusters"))
     groups = [
         ("opened gate", {arguments.gate}),
         ("its clock tree", tree),
