@@ -1723,7 +1723,7 @@ METAL_PARASITICS ?= $(METAL_SIGNOFF_OUT)/parasitics
 
 metal-checks: metal-scan-sim metal-reset-sim metal-layout-figures metal-tm2-check metal-arctan-gates \
 		metal-restart-gates metal-timing-paths metal-change-paths metal-port-paths metal-sram-sides \
-		metal-clock-gates metal-report metal-reach metal-layers metal-figures
+		metal-clock-gates metal-report metal-reach metal-layers
 	@echo "metal-checks: $(words $^) passed, 0 failed"
 
 metal-scan-sim:
@@ -1931,6 +1931,8 @@ metal-restart-mutants: build/metal/src.done
 
 # Clock, SRAM advance and power figures of release 1.5 beside release 1.4's,
 # from both releases' layout figures and last full sign-off runs
+# It reads release 1.4's sign-off and own checks, so it runs after make
+# signoff rather than among release 1.5's own checks.
 .PHONY: metal-figures
 metal-figures:
 	@mkdir -p $(METAL_OWN)
