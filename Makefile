@@ -1704,7 +1704,7 @@ metal-equivalence: $(METAL_FINAL)/route.def $(METAL_NETLIST)
 # Sign-off of release 1.5
 # The frozen table compares the base layers, clock tree, pins and outline
 # with release 1.4's routed DEF.
-signoff-1.5: $(METAL_FINAL)/hdm.gds $(METAL_NETLIST) $(SPARE_FINAL)/route.def build/handoff/hdm.lef \
+signoff-1.5: $(METAL_FINAL)/hdm.gds $(METAL_NETLIST) $(SPARE_FINAL)/route.def $(SPARE_FINAL)/hdm.gds build/handoff/hdm.lef \
 		$(SPARE_HANDOFF)/hdm.lef
 	@mkdir -p build/signoff
 	$(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT) 2>&1 | tee $(METAL_SIGNOFF_OUT).log
