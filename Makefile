@@ -1660,8 +1660,11 @@ $(METAL_STAMPS)-gds.sha256: $(METAL_FINAL)/route.def flow/gds.py FORCE
 	$(stamp)
 
 # Reconnect the spares on release 1.4's routed database
+# Only the step's own outputs are removed, since make keeps the state of
+# files that it has already looked at, and the GDS of a folder removed here
+# would read as present.
 $(METAL_FINAL)/connected.def: $(METAL_STAMPS)-connect.sha256
-	rm -rf $(METAL_FINAL)
+	rm -f $(METAL_FINAL)/connected.def $(METAL_FINAL)/changed_nets.txt $(METAL_FINAL)/connections.txt
 	mkdir -p $(METAL_FINAL)
 	$(METAL_STEP) METAL_STEP=connect METAL_START=$(SPARE_FINAL)/route.odb METAL_SPARES=metal/spares.txt \
 		$(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(METAL_FINAL)/connect.log

@@ -520,8 +520,9 @@ runs, and each of three controls in the ``workload`` run. A control is a
 mutant of the same kind on another instance, which a rule of that kind must
 catch. The script also checks that its log parser refuses cut and
 incomplete logs. A missing file, an unparsed log or a mutant that no run
-catches fails it. ``make survivors-bench`` runs it on release 1.3 and on
-release 1.4, and it fails when release 1.4's sources have not been built.
+catches fails it. ``make survivors-bench`` runs it on releases 1.3, 1.4
+and 1.5, the last with its own bench and vectors, and it fails when a
+release's sources have not been built.
 
 A mutant is applied by force under a plusarg, so the RTL stays unchanged.
 The simulator merges a port with the net that drives it, so the bench cannot
@@ -534,7 +535,7 @@ mutant and ``gate_enable`` catches it. In RTL every gate's ``SCE`` is the
 after a change that drives a gate's test enable from something else.
 
 The results below come from ``make survivors-bench`` and are the same for
-release 1.3 and release 1.4. The testbench passes every run with each
+releases 1.3, 1.4 and 1.5. The testbench passes every run with each
 mutant, as sign-off found.
 
 .. list-table::
@@ -586,6 +587,84 @@ those of release 1.3 (``spare-scan-sim``, ``spare-reset-sim``,
 survivors (``make power-formal``) hold for release 1.4, whose unit files are
 release 1.3's byte for byte.
 
+Release 1.5
+-----------
+
+Release 1.5 is verified with release 1.1's testbench and vectors as patched
+by ``metal/tb.patch`` and ``metal/model.patch``. The patched checker requires
+``[23:16]`` = 1 and ``[15:1]`` = 0 on every status header, and bit 0 is
+compared with the patched model's vectors as every other bit is. All twelve
+runs, the ``arctan`` run, the directed ``restart`` run and
+``restart_backpressure`` with seeds 1 and 2 pass on release 1.5's RTL, and
+in sign-off (run Z1) on its synthesized and routed netlists. The workload
+takes 2,086 block cycles, and both backpressure runs equal the unstalled
+run. ``make metal-checker-fail`` runs the ``restart`` case on release 1.4's
+RTL and sees the checker reject its status header, whose revision is 0.
+
+The directed case ``restart`` has 22 status reads after one core reset, with
+the flags ``1001010100100101010100`` that the patched model gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected flag
+   * - a status read as the first header after the reset
+     - 1
+   * - reads right after a valid write and right after an invalid write
+     - 1, and 0 unless another restart came between
+   * - a discarded block before a read's header and another after it
+     - the first read 0 and the next read 1, since the restart falls at the
+       next complete block
+   * - a write that cuts a shot packet, a read, four good shots and a read
+     - 1 then 0: one restart, at the write's header
+   * - two reads back to back
+     - the second 0 unless a restart came between them
+   * - a read whose response waits while a later valid write and a later
+       discarded block arrive
+     - those restarts count for the next read
+   * - dropped write and status headers, a status read that cuts a shot
+     - as the parser's rules give
+
+``restart_backpressure`` runs the same case with the bench's random output
+backpressure. Seed 1 holds ``out_tready`` low for up to 483 cycles, with 211
+input beats taken during such stalls, and the flags are the same.
+
+Sign-off drew the same 50 mutants with the same verdicts as on release 1.4
+(86.7% and 85.0% by the design's own bench), since the draw falls on release
+1.4's logic. ``make metal-restart-mutants`` draws 45 mutants of its own on
+the lines that ``metal/rtl.patch`` adds: every term and operator of the
+restart event, the live flag's next state, the snapshot's hold, the
+restarted bit's inversion, the header's revision and bit 0, and the spare
+selection in the top and the spare module. It runs ``restart``,
+``restart_backpressure`` with seed 1, ``workload`` and ``config`` on each and
+fails on a survivor or a mutant that does not build, and the unmutated copy
+must pass first. All 45 are caught, each by both directed runs. The mutant
+in which a read clears a restart of its own take cycle fails at one read
+only, the only place in the case where a restart lands in that cycle. Over
+seeds 1 to 60 of the directed run it was caught in 59, and seed 1 is the one
+that the run uses. A choice of other spares with the same function passes
+the bench by design. The equivalence check, which matches the spare flops
+by name, and the spare report, which compares every taken pin with the
+table and the RTL's ``TAKEN`` and ``OPEN`` settings, cover that instead.
+
+Equivalence of the routed netlist with the patched RTL's synthesis passes
+register for register, with the two new registers matched by their spare
+flops' names. Own checks of release 1.5, run by ``make signoff`` after its
+sign-off: those of release 1.4 on the new layout (``metal-scan-sim`` through
+all eight chains with the spares taken and group 15's flops in them,
+``metal-reset-sim``, ``metal-layout-figures``, ``metal-tm2-check``,
+``metal-port-paths``, ``metal-sram-sides``, ``metal-clock-gates``,
+``metal-arctan-gates`` and ``metal-timing-paths``), the directed case on the
+routed netlist (``metal-restart-gates``), the paths through every spare
+taken (``metal-change-paths``), the spare report and reach of release 1.5
+(``metal-report``, ``metal-reach``), and the layer comparison with release
+1.4's GDS (``metal-layers``). The spare report fails on twelve damaged
+layouts, four of them on taken spares, and the layer comparison on a copy
+with one cell moved and on a mask list without Metal5. The schedule bench
+runs on release 1.5 with its own bench and vectors (``make
+survivors-bench``) and gives the table above.
+
 Known gaps
 ----------
 
@@ -602,6 +681,17 @@ Known gaps
   caught by the schedule bench, which forces the gate mutant on the gate's
   latch, not on its ``SCE`` pin, and takes the read and write slots from the
   sequencer's outputs.
+- Release 1.5's directed case runs after one core reset only, so a first
+  read that follows traffic without a restart after a reset in mid-run is
+  not covered. A read as the first header after many resets is covered by
+  the ``core_reset`` and ``reset_length`` runs. Whether a response still waits
+  when the later restarts arrive depends on the RTL's timing; it was traced
+  on release 1.4's RTL at N = 64 and is not checked by the bench.
+- The hand-off check limits how optimistic each port's arcs are, not how
+  pessimistic. With the ``capture_clock`` lines of release 1.4's shift views
+  deleted the check still passes, with ``fabric_rst_n`` 0.70 ns pessimistic,
+  and ``core_rst_n`` in shift mode is 37 ps (slow) and 34 ps (fast)
+  pessimistic against the block.
 - The power figure comes from a simulation without cell delays, so glitches
   are left out. No measure of release 1.3 adds logic depth to a data path,
   but the enables of the ingest's gates now end at a latch.

@@ -366,3 +366,33 @@ failing paths, the diagnosis and the fix of each run.
      - 762,522
      - ``release-1.4.rst``; same layouts as S5, E2, G4, W2 and X3, routed
        DEFs identical
+   * - Z0
+     - 9ff1584
+     - first metal-only ECO of release 1.4 (the write header from its
+       buffered net); stage timing and sign-off's frozen, equivalence,
+       slack, routing, antenna and LVS checks PASS; 11 masks, so the next
+       layout takes the header ahead of its buffer
+     - +0.264 (stage timing)
+     - +3.095
+     - 0
+     - +0.077 (fast)
+     - 27 tracks over the held wiring
+     - 0
+     - 762,522
+     - ``metal-eco.rst``
+   * - Z1
+     - 7b6f3d7
+     - the write header ahead of its buffer; full sign-off with
+       ``--record``, PASS, 49.47 mW; 9 masks, 44 nets rerouted, no cell
+       changed
+     - +0.361
+     - +3.095
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 762,522
+     - ``metal-eco.rst``, ``signoff-1.5.txt``, ``metal-spares.txt``,
+       ``metal-layers.txt``, ``metal-paths.rst``, ``metal-stall.rst``,
+       ``metal-change-paths.txt``, ``metal-figures.txt``,
+       ``metal-report.txt``, ``metal-reach.txt``

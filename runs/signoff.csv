@@ -55,6 +55,20 @@ hdm-1.4,setup_slack_ns,0.360718
 hdm-1.4,synth_cells,31287
 hdm-1.4,timed_endpoints,40128
 hdm-1.4,wire_length_um,2.82488e+06
+hdm-1.5,bench_block_cycles,2086
+hdm-1.5,cell_area_um2,762522
+hdm-1.5,core_area_um2,3.64796e+06
+hdm-1.5,die_area_um2,3.73368e+06
+hdm-1.5,excepted_endpoints,11606
+hdm-1.5,exceptions,16
+hdm-1.5,hold_slack_ns,0.076898
+hdm-1.5,max_delays_ns,33.333
+hdm-1.5,period_ns,8.333
+hdm-1.5,power_mw,49.4681
+hdm-1.5,setup_slack_ns,0.360718
+hdm-1.5,synth_cells,31295
+hdm-1.5,timed_endpoints,40130
+hdm-1.5,wire_length_um,2.82599e+06
 hdm-140,bench_block_cycles,2093
 hdm-140,cell_area_um2,827337
 hdm-140,core_area_um2,3.64796e+06
