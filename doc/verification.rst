@@ -692,6 +692,10 @@ Known gaps
   deleted the check still passes, with ``fabric_rst_n`` 0.70 ns pessimistic,
   and ``core_rst_n`` in shift mode is 37 ps (slow) and 34 ps (fast)
   pessimistic against the block.
+- Release 1.1's formal control ``arctan_narrow_rounding_bit`` finds its
+  counterexample in 205 to 260 s against a time-out of 300 s. Under the load
+  of four sign-off runs it timed out after 302 s, and it passed in 243 s run
+  again alone (``runs/release-1.5.rst``).
 - The power figure comes from a simulation without cell delays, so glitches
   are left out. No measure of release 1.3 adds logic depth to a data path,
   but the enables of the ingest's gates now end at a latch.

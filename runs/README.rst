@@ -396,3 +396,18 @@ failing paths, the diagnosis and the fix of each run.
        ``metal-layers.txt``, ``metal-paths.rst``, ``metal-stall.rst``,
        ``metal-change-paths.txt``, ``metal-figures.txt``,
        ``metal-report.txt``, ``metal-reach.txt``
+   * - Release 1.5
+     - 1c0bf52
+     - the sign-off of all six configurations with their own checks and
+       views, and ``signoff run --release`` on all six from a clean
+       checkout, all PASS; release 1.1's formal control timed out under load
+       and passed when run again alone
+     - +0.361
+     - +3.095
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 762,522
+     - ``release-1.5.rst``; same layouts as S5, E2, G4, W2, X3 and Z1, routed
+       DEFs identical
