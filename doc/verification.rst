@@ -693,9 +693,11 @@ Known gaps
   and ``core_rst_n`` in shift mode is 37 ps (slow) and 34 ps (fast)
   pessimistic against the block.
 - Release 1.1's formal control ``arctan_narrow_rounding_bit`` finds its
-  counterexample in 205 to 260 s against a time-out of 300 s. Under the load
-  of four sign-off runs it timed out after 302 s, and it passed in 243 s run
-  again alone (``runs/release-1.5.rst``).
+  counterexample in 205 to 270 s on an idle machine. With a time-out of
+  300 s it timed out after 302 s under the load of four sign-off runs; with
+  900 s, as release 1.3's copy has, it took 335 s under the same load, and
+  release 1.3's copy 417 s (``runs/release-1.5.rst``). The controls' times
+  follow the machine's load, and no run measures their spread.
 - The power figure comes from a simulation without cell delays, so glitches
   are left out. No measure of release 1.3 adds logic depth to a data path,
   but the enables of the ingest's gates now end at a latch.

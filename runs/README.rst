@@ -397,11 +397,12 @@ failing paths, the diagnosis and the fix of each run.
        ``metal-change-paths.txt``, ``metal-figures.txt``,
        ``metal-report.txt``, ``metal-reach.txt``
    * - Release 1.5
-     - 1c0bf52
-     - the sign-off of all six configurations with their own checks and
-       views, and ``signoff run --release`` on all six from a clean
-       checkout, all PASS; release 1.1's formal control timed out under load
-       and passed when run again alone
+     - 4daff24
+     - one ``make -j4 signoff`` to its end, the sign-off of all six
+       configurations with their own checks and views, and ``signoff run
+       --release`` on all six from a clean checkout, all PASS (the first
+       release run, at 1c0bf52, left release 1.1's formal control timed out
+       under load)
      - +0.361
      - +3.095
      - 0
