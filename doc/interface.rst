@@ -453,7 +453,7 @@ revision and a restart flag. Releases 1.0 to 1.4 send 0 in ``[23:0]``.
    * - Bits
      - Field
    * - ``[23:16]``
-     - interface revision, 1 from release 1.5 on
+     - interface revision, 1 in release 1.5 and 2 from release 1.6 on
    * - ``[15:1]``
      - 0
    * - ``[0]``
@@ -467,9 +467,11 @@ Software that reads ``[23:16]`` as 0 has a block of an earlier release, whose
 A restart is counted at the input beat that causes it, in the parser's order:
 
 * the header beat of a valid configuration write
+* from release 1.6, the header beat of a memory-test packet
 * the last sample beat of a complete block that follows a discarded block,
-  unless a valid write came between them (a write that cuts a shot packet
-  discards a block and restarts once, at its header)
+  unless a valid write, or from release 1.6 a memory test, came between
+  them (a write or memory test that cuts a shot packet discards a block and
+  restarts once, at its header)
 
 The core reset sets the flag. A status read takes the flag and clears it
 together with the counters, as if at its header beat, so that every restart
@@ -480,6 +482,145 @@ output backpressure never changes it.
 
 A frame that a core reset cuts is closed by one abort beat with ``out_tdata``
 0 and both ``out_tuser`` and ``out_tlast`` high.
+
+Memory test from release 1.6
+----------------------------
+
+Release 1.6 adds a memory self-test of the eight SRAMs that the host starts
+with a packet, and sets the interface revision to 2. Releases 1.0 to 1.5
+count the packet as malformed. Software reads the revision in the status
+header before it sends a memory-test packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Beats
+     - Header fields
+   * - 0x06
+     - memory test
+     - header only
+     - none
+
+The packet is ordered like a configuration write, and a header without
+``in_tlast`` is malformed as for the other single-beat types:
+
+* A memory-test header that cuts a shot packet, or that follows shots of an
+  incomplete block, discards that block and counts one discarded block.
+* ``in_tready`` is low from the beat after the header until the test's
+  response has entered the output FIFO. A header accepted while a status
+  response is pending waits for that response, as a write does.
+* The test starts once every block that was complete before the header has
+  been processed and its frame written, and once any status response ahead
+  of it has entered the FIFO. While it runs, the processing side is stalled
+  and makes no access to an SRAM.
+* When the test has ended, the response frame 0x04 enters the FIFO, and the
+  demodulator restarts as after a valid configuration write: the next
+  complete block is block 0, with the NCO phase at 0. The configuration is
+  kept. The restart is counted for the status flag at the packet's header.
+* The parser resumes in the cycle after the response has entered the FIFO.
+
+Nothing in the test depends on ``out_tready``, so output backpressure delays
+the response but never changes it or moves it relative to the data frames.
+The SRAMs' contents after a test are undefined, which the restart allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Header ``[31:24]``
+     - Header ``[23:0]``
+     - Data beats
+   * - memory-test response
+     - 0x04
+     - ``[7:0]`` failed: bit i is 1 if SRAM i failed
+     - beat 1: ``[31]`` a failure was seen, ``[26:24]`` the first failure's
+       SRAM, ``[19:16]`` its march element, ``[8:0]`` its address; all 0
+       when no SRAM failed
+
+Unnamed bits are 0. The first failure is the first read, in the test's
+order, whose word differs from the expected one; of SRAMs that fail in the
+same cycle the lowest number is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Store
+     - Instance
+   * - 0, 1
+     - trace store, lane 0
+     - banks 0 and 1
+   * - 2, 3
+     - trace store, lane 1
+     - banks 0 and 1
+   * - 4, 5
+     - state store, lane 0
+     - fields 0 and 1
+   * - 6, 7
+     - state store, lane 1
+     - fields 0 and 1
+
+The test runs March C- on a solid background, then on a checkerboard
+background, then one bit-mask element, with N = 512 words of 64 bits, first
+on the trace store's four SRAMs together and then on the state store's four.
+Each element visits the addresses in ascending (up) or descending (down)
+order, and at each address makes its accesses in the order given. A
+background's word "0" at address a is all zeros (solid) or has bit j equal
+to (j + a) mod 2 (checkerboard); word "1" is its complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Background
+     - Order
+     - Accesses at each address
+   * - 0
+     - solid
+     - up
+     - write 0
+   * - 1
+     - solid
+     - up
+     - read 0, write 1
+   * - 2
+     - solid
+     - up
+     - read 1, write 0
+   * - 3
+     - solid
+     - down
+     - read 0, write 1
+   * - 4
+     - solid
+     - down
+     - read 1, write 0
+   * - 5
+     - solid
+     - up
+     - read 0
+   * - 6 to 11
+     - checkerboard
+     - as 0 to 5
+     - as 0 to 5
+   * - 12
+     - checkerboard
+     - up
+     - write 1 through the even bits of the bit mask, read (even bits 1,
+       odd bits 0), write 1 through the odd bits, read 1
+
+Each store takes 24N = 12,288 accesses, one in every cycle. The test takes
+24,587 ``core_clk`` cycles from its start to its end (memory self-test
+specification, section Cycle count). With the processing side idle and
+``out_tready`` high when the header is accepted, ``in_tready`` rises again
+24,596 cycles after the cycle in which the header was accepted.
+
+A core reset in mid-test ends the test at once with no response, and a
+fabric reset delays the response until the output FIFO takes it again.
+``test_mode`` is for scan only; raised in mid-test, it takes the SRAMs from
+the test, whose response is then undefined, and a core reset must follow.
 
 Raw-trace bus
 -------------
