@@ -475,3 +475,19 @@ and release 1.4's latencies, schedules, stall and power limit of 49.5 mW. The
 logic, the spares taken and the ECO stage are given in the document Release
 1.5, the restart flag as a metal-only ECO, and it has its own sign-off
 configuration, ``hdm-1.5``.
+
+Release 1.6
+-----------
+
+Release 1.6 adds a memory self-test of the eight SRAMs that the host starts
+with a memory-test packet and that answers with a response frame, with no new
+pin (interface specification, section Memory test from release 1.6). It is
+release 1.4's block laid out again from synthesis, with release 1.5's restart
+flag written into its RTL as ordinary registers and the interface revision at
+2. It keeps release 1.5's function and release 1.4's latencies, schedules,
+stall, spare clusters and limits, and release 1.0's outline, pins and pin
+order. Its power at the workload, and during a test, is to be at most
+50.0 mW at the typical corner. The march, its cycle count, the controller,
+the collars, the SRAM wrapper, the stall's new term and the behaviour at
+resets are given in the document Release 1.6, memory self-test, and it has
+its own sign-off configuration, ``hdm-1.6``.
