@@ -609,7 +609,8 @@ to (j + a) mod 2 (checkerboard); word "1" is its complement.
      - checkerboard
      - up
      - write 1 through the even bits of the bit mask, read (even bits 1,
-       odd bits 0), write 1 through the odd bits, read 1
+       odd bits 0), write (even bits 0, odd bits 1) through the odd bits,
+       read 1
 
 Each store takes 24N = 12,288 accesses, one in every cycle. The test takes
 24,587 ``core_clk`` cycles from its start to its end (memory self-test

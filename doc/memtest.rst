@@ -47,7 +47,9 @@ values in a word, one on the even bits and one on the odd bits, so that each
 collar drives its 64 data pins and its 64 mask pins from two registers each.
 The checkerboard's even bits take the address's bit 0 and its odd bits the
 inverse. The bit-mask element finds a mask bit that is stuck at 1, which
-March C- with a full mask cannot see.
+March C- with a full mask cannot see. Each of its writes offers the half
+that the mask leaves out a value that the half does not hold, so that a
+write through the masked half shows in the next read.
 
 Cycle count
 -----------

@@ -137,12 +137,17 @@ module hdm_memtest (
         next_mask_even = 1'b1;
         next_mask_odd = 1'b1;
         if (element == BIT_MASK_ELEMENT) begin
-            // write 1 through the even bits, read even 1 and odd 0, write 1
-            // through the odd bits, read 1
+            // Write 1 through the even bits, read even 1 and odd 0, then
+            // offer 0 on the even bits and 1 on the odd bits through the odd
+            // bits and read 1, so that each write offers the masked half a
+            // value that it does not hold.
             case (access)
                 2'd0: next_mask_odd = 1'b0;
                 2'd1: next_data_odd = odd_zero;
-                2'd2: next_mask_even = 1'b0;
+                2'd2: begin
+                    next_data_even = even_zero;
+                    next_mask_even = 1'b0;
+                end
                 default: ;
             endcase
         end
