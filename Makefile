@@ -1984,3 +1984,225 @@ runs/metal.png runs/metal-zoom.png &: build/stamps/metal-picture.sha256
 		PNG8:runs/metal.png
 	convert $(METAL_FINAL)/metal-zoom.png -colors 32 \
 		-set comment "make metal-picture, from $(METAL_FINAL)/hdm.gds" PNG8:runs/metal-zoom.png
+
+# Release 1.6, memory self-test
+# Release 1.6's RTL is release 1.4's with the whole files of memtest/rtl put
+# in their place or beside them, in build/memtest/src. Its model, bench and
+# tests are release 1.5's copy with the patches of memtest/, and the patched
+# model writes the copy's vectors again. The flow runs with the settings of
+# flow/hdm-1.6.tcl, release 1.4's at 8.333 ns in release 1.0's outline with
+# its pins and the spare clusters in release 1.4's places, and writes into
+# build/memtest.
+.PHONY: memtest-source memtest-cases memtest-sim memtest-synth memtest-floorplan memtest-place memtest-groute \
+	memtest-cts memtest-route memtest-recover memtest-eco memtest-gds
+
+MEMTEST_DIR ?= build/memtest
+MEMTEST_NAME := $(subst /,-,$(patsubst build/%,%,$(MEMTEST_DIR)))
+MEMTEST_STAMPS := build/stamps/$(MEMTEST_NAME)
+MEMTEST_SRC := build/memtest/src
+MEMTEST_FILES := $(sort $(wildcard memtest/rtl/*.sv))
+MEMTEST_PATCHES := $(sort $(wildcard memtest/*.patch))
+MEMTEST_RTL := $(sort $(SPARE_RTL:$(SPARE_SRC)/%=$(MEMTEST_SRC)/%) $(MEMTEST_FILES:memtest/%=$(MEMTEST_SRC)/%))
+MEMTEST_SDC := constraints/hdm_func.sdc
+MEMTEST_SETTINGS := flow/hdm-1.6.tcl
+MEMTEST_LAYOUT = MEMTEST_DIR=$(MEMTEST_DIR) FLOW_SETTINGS=$(MEMTEST_SETTINGS) CTS_OPTIONS="$(SPARE_CTS_OPTIONS)" \
+	ESTIMATE_RULES=$(SPARE_ESTIMATE_RULES) $(LAYOUT)
+MEMTEST_NETLIST := $(MEMTEST_DIR)/synth/hdm.v
+MEMTEST_FLOW := $(MEMTEST_DIR)/flow
+MEMTEST_GROUTE := $(MEMTEST_FLOW)/groute
+MEMTEST_RECOVER := $(MEMTEST_DIR)/recover
+MEMTEST_FINAL := $(MEMTEST_DIR)/eco
+MEMTEST_DESIGN := memtest/design.json
+MEMTEST_METAL_COPY := $(addprefix $(METAL_SRC)/,model/hdm_model.py model/gen_cases.py model/test_model.py \
+	tb/hdm_tb.sv tb/hdm_stream_checker.sv)
+
+# The SRAM model with the fault plus-argument, once it exists, in place of
+# the kit's two files
+MEMTEST_SRAM_MODEL := $(wildcard memtest/tb/RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+MEMTEST_SRAM_MODELS := $(or $(MEMTEST_SRAM_MODEL),$(SRAM_MODELS))
+
+memtest-source: build/memtest/src.done
+memtest-synth: $(MEMTEST_NETLIST)
+memtest-floorplan: $(MEMTEST_FLOW)/floorplan.def
+memtest-place: $(MEMTEST_FLOW)/place.def
+memtest-groute: $(MEMTEST_GROUTE)/sram_edges.txt
+memtest-cts: $(MEMTEST_FLOW)/cts.def
+memtest-route: $(MEMTEST_FLOW)/route.def
+memtest-recover: $(MEMTEST_RECOVER)/route.def
+memtest-eco: $(MEMTEST_FINAL)/route.def
+memtest-gds: $(MEMTEST_FINAL)/hdm.gds
+
+$(MEMTEST_METAL_COPY): build/metal/src.done ;
+
+build/stamps/memtest-source.sha256: build/spare/src.done build/metal/src.done $(SPARE_RTL) $(MEMTEST_FILES) \
+		$(MEMTEST_METAL_COPY) $(MEMTEST_PATCHES) FORCE
+	$(stamp)
+
+# Copy, patch and generate the vectors
+build/memtest/src.done: build/stamps/memtest-source.sha256
+	rm -rf $(MEMTEST_SRC) $@
+	mkdir -p $(MEMTEST_SRC)
+	cp -r $(SPARE_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb $(METAL_SRC)/tests $(MEMTEST_SRC)/
+	rm -rf $(MEMTEST_SRC)/tests/cases $(MEMTEST_SRC)/model/__pycache__
+	cp $(MEMTEST_FILES) $(MEMTEST_SRC)/rtl/
+	for patch in $(MEMTEST_PATCHES); do \
+		echo "memtest: applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(MEMTEST_SRC) < $$patch || exit 1; \
+	done
+	python3 $(MEMTEST_SRC)/model/test_model.py
+	python3 $(MEMTEST_SRC)/model/gen_cases.py
+	touch $@
+
+# The copy's vectors, as the patched model writes them again
+memtest-cases: build/memtest/src.done
+	rm -rf $(MEMTEST_DIR)/cases.kept
+	cp -r $(MEMTEST_SRC)/tests/cases $(MEMTEST_DIR)/cases.kept
+	python3 $(MEMTEST_SRC)/model/gen_cases.py
+	diff -r $(MEMTEST_DIR)/cases.kept $(MEMTEST_SRC)/tests/cases
+	rm -rf $(MEMTEST_DIR)/cases.kept
+	@echo "memtest-cases: vectors of release 1.6 match its model"
+
+$(MEMTEST_RTL): build/memtest/src.done ;
+
+# One run of release 1.6's bench on its RTL, as the sim target runs release
+# 1.0's
+memtest-sim: build/memtest/src.done
+	$(SIMULATE) -DFUNCTIONAL --top hdm_tb $(MEMTEST_RTL) $(MEMTEST_SRC)/tb/hdm_stream_checker.sv \
+		$(MEMTEST_SRC)/tb/hdm_tb.sv $(MEMTEST_SRAM_MODELS) $(CELL_MODELS) +test=$(TEST) \
+		+period_ns=8.333 $(PLUSARGS)
+
+$(MEMTEST_STAMPS)-synth.sha256: build/memtest/src.done $(MEMTEST_RTL) $(MEMTEST_SDC) tools/synth.tcl tools/tools.mk \
+		FORCE
+	$(stamp)
+
+$(MEMTEST_STAMPS)-floorplan.sha256: $(MEMTEST_NETLIST) $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
+		flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/spares.tcl flow/pins_kept.tcl build/flow/route.def \
+		flow/pdn.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(MEMTEST_STAMPS)-place.sha256: $(MEMTEST_FLOW)/floorplan.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
+		flow/setup.tcl flow/scan.tcl flow/place.tcl flow/checks.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(MEMTEST_STAMPS)-groute.sha256: $(MEMTEST_FLOW)/place.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
+		flow/corners.tcl flow/global_route.tcl flow/sram_edges.py tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
+	$(stamp)
+
+$(MEMTEST_STAMPS)-cts.sha256: $(MEMTEST_FLOW)/place.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
+		flow/corners.tcl flow/cts.tcl tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
+	$(stamp)
+
+$(MEMTEST_STAMPS)-route.sha256: $(MEMTEST_FLOW)/cts.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
+		flow/corners.tcl flow/route.tcl tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
+	$(stamp)
+
+$(MEMTEST_STAMPS)-recover.sha256: $(MEMTEST_FLOW)/route.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
+		flow/route_recover.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(MEMTEST_STAMPS)-eco.sha256: $(MEMTEST_RECOVER)/route.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
+		flow/route_eco.tcl scripts/port_cone.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(MEMTEST_STAMPS)-gds.sha256: $(MEMTEST_FINAL)/route.def flow/gds.py FORCE
+	$(stamp)
+
+$(MEMTEST_NETLIST): $(MEMTEST_STAMPS)-synth.sha256
+	@mkdir -p $(@D)
+	SYNTH_SDC=$(MEMTEST_SDC) $(SYNTHESIZE) $@ $(THREADS) $(MEMTEST_RTL) 2>&1 | tee $(@D)/synth.log
+
+$(MEMTEST_FLOW)/floorplan.def: $(MEMTEST_STAMPS)-floorplan.sha256
+	@mkdir -p $(@D)
+	$(MEMTEST_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(MEMTEST_FLOW)/floorplan.log
+
+$(MEMTEST_FLOW)/place.def: $(MEMTEST_STAMPS)-place.sha256
+	$(MEMTEST_LAYOUT) flow/place.tcl 2>&1 | tee $(MEMTEST_FLOW)/place.log
+
+# Global routes of the placement, to judge a layout before the tree and
+# detailed routing
+# The stage writes nothing that a later stage reads. It puts the routing
+# stage's diodes at the SRAM pins, routes the placed design globally with
+# that stage's layers and adjustments, keeps any overflow, and tables each
+# layer's use of the gcells along every SRAM's pin edge, with a picture of
+# the worst use in each gcell. The clocks have no tree yet, so each clock
+# net is routed as one net.
+$(MEMTEST_GROUTE)/sram_edges.txt: $(MEMTEST_STAMPS)-groute.sha256
+	rm -rf $(MEMTEST_GROUTE)
+	mkdir -p $(MEMTEST_GROUTE)
+	GROUTE_OUT=$(MEMTEST_GROUTE) $(MEMTEST_LAYOUT) flow/global_route.tcl 2>&1 | tee $(MEMTEST_GROUTE)/global_route.log
+	python3 flow/sram_edges.py --dir $(MEMTEST_GROUTE) --out $@ 2>&1 | tee $(MEMTEST_GROUTE)/sram_edges.log
+
+$(MEMTEST_FLOW)/cts.def: $(MEMTEST_STAMPS)-cts.sha256
+	$(MEMTEST_LAYOUT) flow/cts.tcl 2>&1 | tee $(MEMTEST_FLOW)/cts.log
+
+$(MEMTEST_FLOW)/route.def: $(MEMTEST_STAMPS)-route.sha256
+	$(MEMTEST_LAYOUT) flow/route.tcl 2>&1 | tee $(MEMTEST_FLOW)/route.log
+
+# Recover power on the routed database
+$(MEMTEST_RECOVER)/route.def: $(MEMTEST_STAMPS)-recover.sha256
+	@mkdir -p $(@D)
+	$(MEMTEST_LAYOUT) flow/route_recover.tcl 2>&1 | tee $(MEMTEST_RECOVER)/route_recover.log
+
+# Fix the last timing misses on the recovered database
+$(MEMTEST_FINAL)/route.def: $(MEMTEST_STAMPS)-eco.sha256
+	@mkdir -p $(@D)
+	$(MEMTEST_LAYOUT) flow/route_eco.tcl 2>&1 | tee $(MEMTEST_FINAL)/route_eco.log
+
+$(MEMTEST_FINAL)/hdm.gds: $(MEMTEST_STAMPS)-gds.sha256
+	python3 flow/gds.py $(MEMTEST_FINAL)/route.def $@ 2>&1 | tee $(MEMTEST_FINAL)/gds.log
+
+# Checks of release 1.6
+.PHONY: memtest-bench memtest-mutants memtest-early memtest-equivalence
+
+MEMTEST_SIGNOFF = signoff run signoff/hdm-1.6.toml -D build=$(MEMTEST_DIR) -j $(THREADS)
+MEMTEST_SIGNOFF_OUT := build/signoff/hdm-1.6$(patsubst memtest%,%,$(MEMTEST_NAME))
+
+define memtest_signoff_run
+@mkdir -p build/signoff
+$(MEMTEST_SIGNOFF) $(SIGNOFF_ARGS) --out $(MEMTEST_SIGNOFF_OUT)-$(@:memtest-%=%) 2>&1 | tee $(MEMTEST_SIGNOFF_OUT)-$(@:memtest-%=%).log
+@grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\) ' $(MEMTEST_SIGNOFF_OUT)-$(@:memtest-%=%).log || { echo "$@: no passing verdict"; exit 1; }
+endef
+
+memtest-bench: SIGNOFF_ARGS = --only lock,design,bench,coverage
+memtest-mutants: SIGNOFF_ARGS = --only mutants
+memtest-early: SIGNOFF_ARGS = --early $(MEMTEST_FLOW)/place.def
+
+memtest-bench memtest-mutants: build/memtest/src.done
+	$(memtest_signoff_run)
+
+memtest-early: $(MEMTEST_FLOW)/place.def build/memtest/src.done
+	$(memtest_signoff_run)
+
+memtest-equivalence: $(MEMTEST_FLOW)/place.def
+	$(EQUIVALENCE) $(MEMTEST_NETLIST) $(MEMTEST_FLOW)/place.v $(MEMTEST_DIR)/equivalence $(MEMTEST_RTL) 2>&1 \
+		| tee $(MEMTEST_DIR)/equivalence.log
+
+# Sign-off of release 1.6
+# The frozen table compares the outline, pins and pin order with release
+# 1.4's final routed DEF. The own checks and hand-off views follow the
+# sign-off run, and each list below names the targets of one kind. A list
+# that is still empty fails its target, so that make signoff-1.6 never
+# passes without them.
+.PHONY: signoff-1.6 memtest-checks memtest-handoff memtest-handoff-damage
+
+MEMTEST_OWN_CHECKS :=
+MEMTEST_HANDOFF_CHECKS :=
+MEMTEST_HANDOFF_DAMAGE :=
+
+signoff-1.6: $(MEMTEST_FINAL)/hdm.gds build/flow/route.def $(SPARE_FINAL)/route.def build/memtest/src.done
+	@mkdir -p build/signoff
+	$(MEMTEST_SIGNOFF) --out $(MEMTEST_SIGNOFF_OUT) 2>&1 | tee $(MEMTEST_SIGNOFF_OUT).log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' $(MEMTEST_SIGNOFF_OUT).log || { echo "signoff: no passing verdict"; exit 1; }
+	$(MAKE) memtest-checks memtest-handoff memtest-handoff-damage MEMTEST_DIR=$(MEMTEST_DIR)
+
+memtest-checks: $(MEMTEST_OWN_CHECKS)
+	@if [ -z "$^" ]; then echo "memtest-checks: release 1.6 has no own checks yet"; exit 1; fi
+	@echo "memtest-checks: $(words $^) passed, 0 failed"
+
+memtest-handoff: $(MEMTEST_HANDOFF_CHECKS)
+	@if [ -z "$^" ]; then echo "memtest-handoff: release 1.6 has no hand-off views yet"; exit 1; fi
+	@echo "memtest-handoff: PASS"
+
+memtest-handoff-damage: $(MEMTEST_HANDOFF_DAMAGE)
+	@if [ -z "$^" ]; then echo "memtest-handoff-damage: release 1.6 has no damaged views yet"; exit 1; fi
+	@echo "memtest-handoff-damage: PASS"

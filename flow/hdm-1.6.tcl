@@ -1,0 +1,80 @@
+# Release 1.6 settings
+
+# Folders and constraints
+set memtest_dir build/memtest
+if {[info exists ::env(MEMTEST_DIR)]} {
+    set memtest_dir $::env(MEMTEST_DIR)
+}
+set flow_dir $memtest_dir/flow
+set netlist $memtest_dir/synth/hdm.v
+set sdc constraints/hdm_func.sdc
+
+# Release 1.0's outline and pins
+set outline_rows 399
+set outline_sites 5039
+set pins_from build/flow/route.def
+
+# Release 1.4's floorplan
+# The middle channel's entrances are capped and the middle band is taller,
+# as for releases 1.3 and 1.4, where the clock gates overflowed the global
+# routes by one track there without them.
+set entrance_density 35
+set entrance_depth 40.0
+set band_shares {230 220}
+set keep_port_buffers 1
+
+# Spare clusters, in release 1.4's places
+# Centre of each cluster in microns, in the order of the RTL's clusters and
+# grouped by spare clock gate. The grid has a pitch of 200 um along the
+# middle of each band, with columns beside the SRAM rows where logic lies,
+# and more clusters where the logic is dense or changes are likeliest.
+# Cells fill rows of up to 60 um from the cluster's south-west corner.
+set spare_places {
+    300 349   500 349   700 349
+    900 349   1000 290  1136 349  1136 137
+    1220 420  1300 349  1400 420
+    1500 349  1700 349  1900 349
+    2100 349  2320 349  2215 450  2110 560  2320 560
+    1700 766  1820 690  1900 766
+    2215 870  2110 972  2320 972
+    300 766   500 766   600 690
+    700 766   900 766
+    300 1184  400 1250  500 1184
+    1136 766  1250 720  1300 766  1400 840  1500 766
+    1260 1120 1500 1184 1600 1120
+    1700 1184 1900 1184
+    1000 1250 1136 1184 1300 1184 1400 1250
+    110 766   150 900
+    700 1184  780 1245  880 1120  900 1184
+    2000 1130 2100 1184
+    2100 766
+    2110 1395 2230 1460
+}
+set spare_row_width 60.0
+
+# Power recovery on the routed layout, as for releases 1.3 and 1.4
+set recover_dir $memtest_dir/recover
+set recover_setup_margin 0.25
+set recover_hold_margin 0.05
+set recover_downsize_slack 0.2
+set recover_slew_ns 0.5
+set recover_remove_slack 0.5
+set recover_remove_hold 0.15
+
+# Timing ECO on the recovered layout
+set eco_start $recover_dir/route.odb
+set eco_dir $memtest_dir/eco
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_port_slew_ns 0.3
+set eco_hold_misses_only 1
+
+# SRAM clock advance
+# The window is release 1.0's, 0.9 to 1.04 ns at the slow corner. With the
+# tree's skew bounded to 0.15 ns, the advance that the builder gives lies
+# within about 0.16 ns around the latency asked, centred 0.02 ns below it:
+# over five tree stages of two placements it came out 0.09 ns short to
+# 0.07 ns long. The builder is therefore asked for 0.99 ns (0.92 ns and the
+# 0.07 ns that the tree stage adds), 0.02 ns above the window's centre.
+set sram_advance 0.92
+set sram_advance_range {0.9 1.04}
