@@ -103,9 +103,14 @@ proc pin_net {iterm name} {
 # Whether a flop may end a chain
 # The last flop drives scan_out in functional mode too, so it must have a
 # reset, or the port is unknown after reset. The first stage of a synchronizer
-# would carry a metastable value to the port.
+# would carry a metastable value to the port. A spare flop may not end a chain
+# either, since its cluster is fixed and its output net can take no port
+# buffer.
 proc chain_end_allowed {inst} {
     if {[regexp {\.stage\\?\[0\\?\]} [$inst getName]]} {
+        return 0
+    }
+    if {[string match "spare_clusters*" [$inst getName]]} {
         return 0
     }
     set reset [[$inst findITerm RESET_B] getNet]
