@@ -2076,8 +2076,8 @@ $(MEMTEST_STAMPS)-synth.sha256: build/memtest/src.done $(MEMTEST_RTL) $(MEMTEST_
 	$(stamp)
 
 $(MEMTEST_STAMPS)-floorplan.sha256: $(MEMTEST_NETLIST) $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
-		flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/spares.tcl flow/pins_kept.tcl build/flow/route.def \
-		flow/pdn.tcl tools/tools.mk FORCE
+		flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/spares.tcl flow/memtest_fences.tcl flow/pins_kept.tcl \
+		build/flow/route.def flow/pdn.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(MEMTEST_STAMPS)-place.sha256: $(MEMTEST_FLOW)/floorplan.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
@@ -2085,15 +2085,16 @@ $(MEMTEST_STAMPS)-place.sha256: $(MEMTEST_FLOW)/floorplan.def $(MEMTEST_SDC) flo
 	$(stamp)
 
 $(MEMTEST_STAMPS)-groute.sha256: $(MEMTEST_FLOW)/place.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
-		flow/corners.tcl flow/global_route.tcl flow/sram_edges.py tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
+		flow/corners.tcl flow/global_route.tcl flow/sram_corners.tcl flow/sram_edges.py tools/tools.mk \
+		$(SPARE_ESTIMATE_RULES) FORCE
 	$(stamp)
 
 $(MEMTEST_STAMPS)-cts.sha256: $(MEMTEST_FLOW)/place.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
-		flow/corners.tcl flow/cts.tcl tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
+		flow/corners.tcl flow/cts.tcl flow/sram_bist_clock.tcl tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
 	$(stamp)
 
 $(MEMTEST_STAMPS)-route.sha256: $(MEMTEST_FLOW)/cts.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
-		flow/corners.tcl flow/route.tcl tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
+		flow/corners.tcl flow/route.tcl flow/sram_corners.tcl tools/tools.mk $(SPARE_ESTIMATE_RULES) FORCE
 	$(stamp)
 
 $(MEMTEST_STAMPS)-recover.sha256: $(MEMTEST_FLOW)/route.def $(MEMTEST_SDC) flow/config.tcl $(MEMTEST_SETTINGS) \
@@ -2206,3 +2207,20 @@ memtest-handoff: $(MEMTEST_HANDOFF_CHECKS)
 memtest-handoff-damage: $(MEMTEST_HANDOFF_DAMAGE)
 	@if [ -z "$^" ]; then echo "memtest-handoff-damage: release 1.6 has no damaged views yet"; exit 1; fi
 	@echo "memtest-handoff-damage: PASS"
+
+# Own fault bench of release 1.6
+# Each fault class in each SRAM in turn, resets and test_mode in mid-test, on
+# the RTL and on the final netlist. Each run must flag its SRAM alone.
+.PHONY: memtest-faults memtest-faults-gates
+
+MEMTEST_FAULTS_OUT := build/own/memtest
+
+memtest-faults: build/memtest/src.done
+	@mkdir -p $(MEMTEST_FAULTS_OUT)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/memtest_faults.py --rtl $(MEMTEST_RTL) --jobs 2 \
+		--out $(MEMTEST_FAULTS_OUT)/faults_rtl 2>&1 | tee $(MEMTEST_FAULTS_OUT)/faults_rtl.log
+
+memtest-faults-gates:
+	@mkdir -p $(MEMTEST_FAULTS_OUT)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/memtest_faults.py --netlist $(MEMTEST_FINAL)/route.v --jobs 2 \
+		--out $(MEMTEST_FAULTS_OUT)/faults_gates 2>&1 | tee $(MEMTEST_FAULTS_OUT)/faults_gates.log

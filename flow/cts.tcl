@@ -56,6 +56,12 @@ proc interface_arrival {sram corner} {
 # builder is asked for 0.97 ns.
 set_clock_latency -[expr {$sram_advance + 0.07}] [get_pins -of_objects $srams -filter "name == A_CLK"]
 
+# Take the SRAMs' BIST clocks off the tree, where the configuration asks
+if {[info exists sram_bist_clock_joined]} {
+    source flow/sram_bist_clock.tcl
+    detach_sram_bist_clocks
+}
+
 # Build the trees
 # The cells' Liberty allows a fanout of 8, which binds every tree net.
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
@@ -160,6 +166,11 @@ if {[info exists sram_advance_range]} {
         }
     }
     puts "cts: $trims SRAM clock leaves trimmed"
+}
+
+# Join the BIST clocks to their SRAM clock leaves
+if {[info exists sram_bist_clock_joined]} {
+    join_sram_bist_clocks
 }
 
 # Check the advance of each SRAM clock

@@ -210,6 +210,11 @@ foreach {stage x0 x1} [list 1 $core_x0 [expr {$trace_x - $side_halo}] 2 [expr {$
     puts "floorplan: $count flops of raw-trace stage $stage fenced"
 }
 
+# Fence the self-test logic, where the configuration asks
+if {[info exists collar_fence]} {
+    source flow/memtest_fences.tcl
+}
+
 # Place and fix the spare clusters, where the configuration has them
 # They follow the scan swap and the tie repair, which build cells anew.
 if {[info exists spare_places]} {

@@ -52,6 +52,26 @@ set spare_places {
 }
 set spare_row_width 60.0
 
+# Self-test collars beside the SRAM control pins
+# Each collar's clock gate and access registers are fenced into a box that
+# runs from 344 to 440 um along the pin edge, around the control pins at 376
+# to 408 um, and takes six rows after the first two in front of the pins.
+# Without the fence the placer drew the gates to the controller and spread
+# the registers over 300 to 600 um of the edge.
+set collar_fence {344.0 440.0 2 6}
+
+# Controller in the middle channel
+# The controller's registers are fenced into the middle channel, where the
+# first placement put them. With the collars fenced, the placer otherwise
+# moved the controller into lane 1's band beside the sequencer.
+set controller_fence {760.0 700.0 920.0 780.0}
+
+# Metal1 at the SRAM corners
+# Global routing leaves Metal1 alone within 8 um of each SRAM corner. The
+# routing stage's first trial stopped on one track of Metal1 overflow at two
+# corners after hold repair.
+set sram_corner_keepout 8.0
+
 # Power recovery on the routed layout, as for releases 1.3 and 1.4
 set recover_dir $memtest_dir/recover
 set recover_setup_margin 0.25
@@ -78,3 +98,11 @@ set eco_hold_misses_only 1
 # 0.07 ns that the tree stage adds), 0.02 ns above the window's centre.
 set sram_advance 0.92
 set sram_advance_range {0.9 1.04}
+
+# BIST clock on the SRAM clock branch
+# A_BIST_CLK shares A_CLK's net, but the tree builder gave each BIST clock
+# pin a leaf of its own, balanced with the registers, so that the A_BIST_*
+# pins missed hold by up to 0.76 ns at the slow corner until repair padded
+# them. The tree stage takes the pins off the net before the tree is built
+# and joins them to their SRAM's A_CLK leaf after the leaves are trimmed.
+set sram_bist_clock_joined 1

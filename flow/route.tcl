@@ -23,6 +23,12 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Keep global routes off Metal1 at the SRAM corners, where the configuration asks
+if {[info exists sram_corner_keepout]} {
+    source flow/sram_corners.tcl
+    keep_metal1_off_sram_corners $sram_corner_keepout
+}
+
 # Whether a tie cell drives a net
 proc tied {net} {
     foreach iterm [$net getITerms] {
