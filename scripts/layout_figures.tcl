@@ -126,6 +126,11 @@ foreach sram $srams {
         [get_fanout -from [get_pins -of_objects $sram -filter "direction == output"] -endpoints_only -only_cells -flat]]
     set values {}
     foreach register $registers {
+        # From release 1.6 A_BIST_CLK shares A_CLK's net, and its fan-in
+        # reaches the top cell through the clock port, which is no register.
+        if {[sta::sta_to_db_inst $register] eq "NULL"} {
+            continue
+        }
         if {[is_sram $register]} {
             continue
         }
