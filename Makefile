@@ -100,7 +100,7 @@ runs/routed.png: build/stamps/routed-picture.sha256
 ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants \
 		grade-formal grade-products grade-early grade-equivalence power-bench power-mutants spare-bench \
 		spare-mutants survivors-bench metal-cases metal-bench metal-mutants metal-checker-fail \
-		metal-restart-mutants
+		metal-restart-mutants memtest-cases memtest-bench memtest-mutants memtest-faults
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -1555,12 +1555,14 @@ runs/spare.png: build/stamps/spare-picture.sha256
 # Schedule bench of release 1.3's surviving mutants
 # The locked bench runs with the checker of tests/schedule bound into the
 # design, without a mutant, with each survivor and with three controls, on
-# releases 1.3, 1.4 and 1.5, the last with its own bench and vectors.
+# releases 1.3 to 1.6, the last two with their own bench and vectors and
+# release 1.6 with its own runs, faults and SRAM model.
 .PHONY: survivors-bench
 
 SCHEDULE_OUT ?= build/schedule
 
-survivors-bench: build/eco/src.done build/power/src.done build/spare/src.done build/metal/src.done
+survivors-bench: build/eco/src.done build/power/src.done build/spare/src.done build/metal/src.done \
+		build/memtest/src.done
 	@mkdir -p $(SCHEDULE_OUT)
 	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(POWER_SRC)/rtl --release 1.3 \
 		--out $(SCHEDULE_OUT)/1.3 2>&1 | tee $(SCHEDULE_OUT)/1.3.log
@@ -1568,6 +1570,9 @@ survivors-bench: build/eco/src.done build/power/src.done build/spare/src.done bu
 		--out $(SCHEDULE_OUT)/1.4 2>&1 | tee $(SCHEDULE_OUT)/1.4.log
 	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(METAL_SRC)/rtl --release 1.5 \
 		--sources $(METAL_SRC) --out $(SCHEDULE_OUT)/1.5 2>&1 | tee $(SCHEDULE_OUT)/1.5.log
+	SIMULATE="$(SIMULATE)" python3 -u scripts/schedule_bench.py $(MEMTEST_SRC)/rtl --release 1.6 \
+		--sources $(MEMTEST_SRC) --design $(MEMTEST_DESIGN) --sram-model memtest/tb/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+		--out $(SCHEDULE_OUT)/1.6 2>&1 | tee $(SCHEDULE_OUT)/1.6.log
 
 # Release 1.5, the restart flag as a metal-only ECO
 # Release 1.5's RTL is release 1.4's, and its model, bench and tests are

@@ -9,7 +9,8 @@ functional ECO, was reviewed in the same way and added cases E1 to E3, and
 the plan of the 140 MHz grade added cases G1 to G4, the plan of release
 1.3, the power-recovered block, added cases P1 to P4, and the plan of release
 1.4, the block with spare cells, added cases S1 to S5, and the plan of
-release 1.5, the restart flag as a metal-only ECO, added cases M1 to M5. Each
+release 1.5, the restart flag as a metal-only ECO, added cases M1 to M5, and
+the plan of release 1.6, the memory self-test, added cases B1 to B4. Each
 row gives the failing case, its severity, the fix that is now in the
 specification, and the testbench run (``+test=NAME``) or flow run that covers
 it.
@@ -396,3 +397,62 @@ it.
      - ``+test=restart`` (a status read as the first header after the
        reset) on the RTL and the routed netlist, ``make metal-scan-sim``
        (every chain, through the spares taken and the opened group's flops)
+   * - B1
+     - A memory-test header follows block 15's last shot. The sequencer goes
+       idle and the unchanged stall condition holds the processing side for
+       the whole test. When the test ends, the response registers and the
+       block counter sit below stall gates, so the response never comes and
+       the host waits for ever. Shots that arrive anyway would clear the
+       stall as block 16 on state that the march overwrote.
+     - serious
+     - A finished test whose response is pending excludes the idle term of
+       the stall, as a pending write or status read does; the term is 0 while
+       the test runs. The sequencer then sends the response and restarts the
+       demodulator as after a valid write.
+     - every run with a test checks the response and the restart flag
+       against the patched model (``+test=config``, ``limits``,
+       ``malformed``, ``saturation``, ``stale``, ``core_reset``,
+       ``fabric_reset``, ``reset_length``, ``raw_pipe`` and both
+       ``backpressure`` runs), ``make memtest-faults`` and
+       ``make memtest-faults-gates``
+   * - B2
+     - With ``in_tready`` held low only until the earlier blocks were
+       processed, about 41 shots arrive during a test at 200 kHz. Their
+       writes go to the functional port while ``A_BIST_EN`` is 1, a beat next
+       to an ``A_BIST_EN`` change breaks the datasheet's idle rule, and the
+       first complete block clears the stall in mid-test.
+     - serious
+     - ``in_tready`` stays low from the beat after the header until the test
+       has ended, ``A_BIST_EN`` has been low for an idle cycle and the
+       response has entered the FIFO.
+     - ``+test=stale`` (shots offered with no gap after two tests in a row),
+       the bench's check in every run with a test that ``in_tready`` stays
+       low until the response has entered the FIFO and its
+       ``memtest_cycles`` figure of 24,596, and the pin monitor of ``make
+       memtest-faults``, which sees no functional access while a store is
+       under test
+   * - B3
+     - With one injected fault in one SRAM, a mutant that holds another
+       collar's fail flag at 0, or a first-failure address bit that the
+       fault's address never sets, changes no output of the twelve runs, and
+       release 1.5 passed the mutant draw at exactly 26 of 30.
+     - serious
+     - Eleven of the twelve runs carry a test, ten of them with a fault, in all
+       eight SRAMs, with addresses, bits, elements and stuck values that set
+       every bit of the response's fields both ways. The faults act on the
+       BIST port only, so the functional vectors stay valid.
+     - sign-off's mutant check of ``hdm-1.6`` with the bench's own runs
+       (``make memtest-mutants``)
+   * - B4
+     - In a read-write element ``A_BIST_MEN`` is 1 in every cycle, so a core
+       reset between two edges clears ``A_BIST_EN`` one cycle after an
+       access, and the idle-cycle assertion would fire in the very case that
+       must be tested. A rise of ``test_mode`` does the same.
+     - minor
+     - The assertion is off while the core reset is asserted until the first
+       edge after its release, and while ``test_mode`` is 1. The SRAMs'
+       contents are then undefined, which the restart allows.
+     - ``+test=core_reset`` (a core reset in mid-test), and ``make
+       memtest-faults`` (core resets at seven points of a test, among them
+       the cycles next to each ``A_BIST_EN`` change, and ``test_mode`` at
+       two points), with the assertion in every SRAM wrapper

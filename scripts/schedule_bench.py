@@ -1,6 +1,7 @@
 # Schedule bench of the surviving mutants
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -241,12 +242,25 @@ def main():
                         help="copy of the sources whose bench and vectors the release runs (default: release 1.1's)")
     parser.add_argument("--simulator", default=simulator_command(),
                         help="simulator command line (default: $SIMULATE, else the project's make include)")
+    parser.add_argument("--design", type=Path,
+                        help="design.json whose twelve runs, with their plus-arguments, replace the locked list "
+                             "(release 1.6, whose runs name SRAM faults); the arctangent run is kept")
+    parser.add_argument("--sram-model", type=Path,
+                        help="SRAM model in place of the kit's two files (release 1.6's, which takes the faults)")
     arguments = parser.parse_args()
 
     label = arguments.release
-    global bench, case_folder
+    global bench, case_folder, runs, sram_models
     bench = [arguments.sources / "tb/hdm_stream_checker.sv", arguments.sources / "tb/hdm_tb.sv"]
     case_folder = arguments.sources / "tests/cases"
+    if arguments.design:
+        plusargs = json.loads((root / arguments.design).read_text())["bench"]["plusargs"]
+        runs = [(" ".join(item[1:].replace("=", " ") for item in entry.split()
+                          if item.startswith("+") and not item.startswith("+mem_fault=")).removeprefix("test "),
+                 entry.split()) for entry in plusargs]
+        runs.append(("arctan", ["+test=arctan"]))
+    if arguments.sram_model:
+        sram_models = [arguments.sram_model]
     out = arguments.out or root / "build/schedule" / label
     start = time.time()
     passed = 0
