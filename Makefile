@@ -2186,14 +2186,8 @@ memtest-equivalence: $(MEMTEST_FLOW)/place.def
 # Sign-off of release 1.6
 # The frozen table compares the outline, pins and pin order with release
 # 1.4's final routed DEF. The own checks and hand-off views follow the
-# sign-off run, and each list below names the targets of one kind. A list
-# that is still empty fails its target, so that make signoff-1.6 never
-# passes without them.
-.PHONY: signoff-1.6 memtest-checks memtest-handoff memtest-handoff-damage
-
-MEMTEST_OWN_CHECKS :=
-MEMTEST_HANDOFF_CHECKS :=
-MEMTEST_HANDOFF_DAMAGE :=
+# sign-off run.
+.PHONY: signoff-1.6
 
 signoff-1.6: $(MEMTEST_FINAL)/hdm.gds build/flow/route.def $(SPARE_FINAL)/route.def build/memtest/src.done
 	@mkdir -p build/signoff
@@ -2201,17 +2195,158 @@ signoff-1.6: $(MEMTEST_FINAL)/hdm.gds build/flow/route.def $(SPARE_FINAL)/route.
 	@grep -q '^SIGNOFF \(PASS\|OPEN\) ' $(MEMTEST_SIGNOFF_OUT).log || { echo "signoff: no passing verdict"; exit 1; }
 	$(MAKE) memtest-checks memtest-handoff memtest-handoff-damage MEMTEST_DIR=$(MEMTEST_DIR)
 
-memtest-checks: $(MEMTEST_OWN_CHECKS)
-	@if [ -z "$^" ]; then echo "memtest-checks: release 1.6 has no own checks yet"; exit 1; fi
+# Own checks of release 1.6
+# They judge the layout as last built and the parasitics of its last full
+# sign-off run.
+.PHONY: memtest-checks memtest-scan-sim memtest-reset-sim memtest-layout-figures memtest-tm2-check \
+	memtest-arctan-gates memtest-restart-gates memtest-timing-paths memtest-test-paths memtest-port-paths \
+	memtest-sram-sides memtest-clock-gates memtest-report memtest-reach memtest-power
+
+MEMTEST_OWN := build/own/$(subst -,/,$(MEMTEST_NAME))
+MEMTEST_PARASITICS ?= $(MEMTEST_SIGNOFF_OUT)/parasitics
+
+memtest-checks: memtest-scan-sim memtest-reset-sim memtest-layout-figures memtest-tm2-check memtest-arctan-gates \
+		memtest-restart-gates memtest-faults-gates memtest-timing-paths memtest-test-paths memtest-port-paths \
+		memtest-sram-sides memtest-clock-gates memtest-report memtest-reach memtest-power
 	@echo "memtest-checks: $(words $^) passed, 0 failed"
 
-memtest-handoff: $(MEMTEST_HANDOFF_CHECKS)
-	@if [ -z "$^" ]; then echo "memtest-handoff: release 1.6 has no hand-off views yet"; exit 1; fi
+memtest-scan-sim:
+	@mkdir -p $(MEMTEST_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/scan_sim.py --netlist $(MEMTEST_FINAL)/route.v \
+		--out $(MEMTEST_OWN)/scan_sim 2>&1 | tee $(MEMTEST_OWN)/scan_sim.log
+
+memtest-reset-sim: build/memtest/src.done
+	@mkdir -p $(MEMTEST_OWN)
+	SIMULATE="$(SIMULATE)" python3 -u scripts/reset_sim.py --rtl $(MEMTEST_RTL) --netlist $(MEMTEST_FINAL)/route.v \
+		--out $(MEMTEST_OWN)/reset_sim 2>&1 | tee $(MEMTEST_OWN)/reset_sim.log
+
+# The SRAM clocks must lead their interface registers by release 1.0's 0.7
+# to 1.2 ns at the slow corner
+memtest-layout-figures:
+	@mkdir -p $(MEMTEST_OWN)
+	LAYOUT="$(LAYOUT)" python3 -u scripts/layout_figures.py --db $(MEMTEST_FINAL)/route.odb \
+		--spef $(MEMTEST_FINAL)/route.spef --constraints constraints/hdm --advance 0.7 1.2 \
+		--out $(MEMTEST_OWN)/layout_figures 2>&1 | tee $(MEMTEST_OWN)/layout_figures.log
+
+memtest-tm2-check:
+	@mkdir -p $(MEMTEST_OWN)
+	python3 -u scripts/check_tm2.py $(MEMTEST_FINAL)/hdm.gds --markers $(MEMTEST_OWN)/tm2_check.lyrdb 2>&1 \
+		| tee $(MEMTEST_OWN)/tm2_check.log
+
+# Run the directed arctangent and restart cases on the routed netlist
+memtest-arctan-gates memtest-restart-gates: build/memtest/src.done
+	@mkdir -p $(MEMTEST_OWN)
+	$(SIMULATE) -DFUNCTIONAL -nospecify --top hdm_tb $(CELL_MODELS) $(MEMTEST_SRAM_MODELS) $(MEMTEST_FINAL)/route.v \
+		$(MEMTEST_SRC)/tb/hdm_stream_checker.sv $(MEMTEST_SRC)/tb/hdm_tb.sv +test=$(@:memtest-%-gates=%) \
+		+period_ns=8.333 2>&1 | tee $(MEMTEST_OWN)/$(@:memtest-%-gates=%)_gates.log
+	@grep -q '^BENCH PASS' $(MEMTEST_OWN)/$(@:memtest-%-gates=%)_gates.log || { echo "$@: no BENCH PASS"; exit 1; }
+
+memtest-timing-paths:
+	LAYOUT="$(LAYOUT)" python3 -u scripts/timing_paths.py --def $(MEMTEST_FINAL)/route.def \
+		--parasitics $(MEMTEST_PARASITICS) --constraints constraints/hdm --out $(MEMTEST_OWN)/timing_paths \
+		--target memtest-timing-paths
+
+# The self-test's own paths at both corners, with the sign-off parasitics:
+# controller to collars, collars to the A_BIST pins beside the functional
+# pins of each SRAM, and read registers to the fail flags
+memtest-test-paths:
+	@mkdir -p $(MEMTEST_OWN)
+	for view in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		TEST_PATHS_CORNER=$${view%:*} TEST_PATHS_DB=$(MEMTEST_FINAL)/route.odb TEST_PATHS_SDC=$(MEMTEST_SDC) \
+			TEST_PATHS_SPEF=$(MEMTEST_PARASITICS)/$${view#*:}.spef \
+			TEST_PATHS_OUT=$(MEMTEST_OWN)/test_paths_$${view%:*}.txt $(LAYOUT) scripts/memtest_paths.tcl 2>&1 \
+			| tee $(MEMTEST_OWN)/test_paths_$${view%:*}.log || exit 1; \
+	done
+
+# Hold every cell between a functional port and its registers to an edge of
+# 0.5 ns at the slow corner, with the sign-off parasitics
+memtest-port-paths:
+	@mkdir -p $(MEMTEST_OWN)
+	PORTS_DB=$(MEMTEST_FINAL)/route.odb PORTS_SDC=$(MEMTEST_SDC) \
+		PORTS_SPEF=$(MEMTEST_PARASITICS)/slow_1p08V_125C.spef PORTS_SLEW_NS=0.5 \
+		PORTS_OUT=$(MEMTEST_OWN)/port_paths.txt $(LAYOUT) scripts/port_paths.tcl 2>&1 \
+		| tee $(MEMTEST_OWN)/port_paths.log
+
+# Worst SRAM read and input paths at both corners, with the sign-off
+# parasitics
+memtest-sram-sides:
+	@mkdir -p $(MEMTEST_OWN)
+	for view in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		SIDES_CORNER=$${view%:*} SIDES_DB=$(MEMTEST_FINAL)/route.odb SIDES_SDC=$(MEMTEST_SDC) \
+			SIDES_SPEF=$(MEMTEST_PARASITICS)/$${view#*:}.spef SIDES_OUT=$(MEMTEST_OWN)/sram_sides_$${view%:*}.txt \
+			$(LAYOUT) scripts/sram_sides.tcl 2>&1 | tee $(MEMTEST_OWN)/sram_sides_$${view%:*}.log || exit 1; \
+	done
+
+# Clock trees and clock gates of the routed layout, at both corners
+memtest-clock-gates:
+	@mkdir -p $(MEMTEST_OWN)
+	LAYOUT="$(LAYOUT)" python3 -u scripts/clock_gates.py --db $(MEMTEST_FINAL)/route.odb \
+		--spef $(MEMTEST_FINAL)/route.spef --constraints constraints/hdm --out $(MEMTEST_OWN)/clock_gates 2>&1 \
+		| tee $(MEMTEST_OWN)/clock_gates.log
+
+# Spare clusters of release 1.6, all free, in release 1.4's places
+memtest-report: build/memtest/src.done
+	@mkdir -p $(MEMTEST_OWN)
+	python3 -u scripts/spare_report.py --def $(MEMTEST_FINAL)/route.def --rtl $(MEMTEST_SRC)/rtl/hdm.sv \
+		--settings $(MEMTEST_SETTINGS) --out $(MEMTEST_OWN)/spare_report.txt
+	python3 -u scripts/spare_report.py --def $(MEMTEST_FINAL)/route.def --rtl $(MEMTEST_SRC)/rtl/hdm.sv \
+		--settings $(MEMTEST_SETTINGS) --damage all --out $(MEMTEST_OWN)/spare_damage.txt
+
+memtest-reach: build/memtest/src.done
+	@mkdir -p $(MEMTEST_OWN)
+	python3 -u scripts/spare_reach.py --def $(MEMTEST_FINAL)/route.def --rtl $(MEMTEST_SRC)/rtl/hdm.sv \
+		--out $(MEMTEST_OWN)/spare_reach.txt
+
+# Hand-off views of release 1.6
+# Built and checked as release 1.4's. The pin order must equal release 1.0's
+# byte for byte, and the abstract must equal release 1.4's but for the pins'
+# antenna figures.
+.PHONY: memtest-handoff memtest-handoff-damage
+
+MEMTEST_HANDOFF := $(MEMTEST_DIR)/handoff
+MEMTEST_HANDOFF_SIGNOFF ?= $(MEMTEST_SIGNOFF_OUT)
+MEMTEST_VIEWS = HANDOFF_FROM=$(MEMTEST_FINAL) HANDOFF_OUT=$(MEMTEST_HANDOFF) HANDOFF_CONSTRAINTS=constraints/hdm
+
+memtest-handoff: HANDOFF_DIR := $(MEMTEST_HANDOFF)
+memtest-handoff: $(MEMTEST_HANDOFF)/hdm.lef $(SPARE_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	$(handoff_check)
+	python3 -u scripts/check_lef.py --lef $(MEMTEST_HANDOFF)/hdm.lef --def $(MEMTEST_FINAL)/route.def \
+		--pin-order $(MEMTEST_HANDOFF)/hdm_pin_order.txt --same-as $(SPARE_HANDOFF)/hdm.lef \
+		--same-order-as build/handoff/hdm_pin_order.txt 2>&1 | tee $(MEMTEST_FINAL)/handoff_lef_check.log
+	python3 -u scripts/check_liberty.py --views $(MEMTEST_HANDOFF) --out $(MEMTEST_DIR)/handoff_check \
+		--signoff $(MEMTEST_HANDOFF_SIGNOFF) --def $(MEMTEST_FINAL)/route.def --constraints constraints/hdm \
+		--sta "$(TIMER)" 2>&1 | tee $(MEMTEST_FINAL)/handoff_liberty_check.log
 	@echo "memtest-handoff: PASS"
 
-memtest-handoff-damage: $(MEMTEST_HANDOFF_DAMAGE)
-	@if [ -z "$^" ]; then echo "memtest-handoff-damage: release 1.6 has no damaged views yet"; exit 1; fi
-	@echo "memtest-handoff-damage: PASS"
+# Damage copies of the views, a moved pin among them, and see every check
+# fail on them
+memtest-handoff-damage: $(MEMTEST_HANDOFF)/hdm.lef $(SPARE_HANDOFF)/hdm.lef build/handoff/hdm.lef
+	python3 -u scripts/damage_views.py $(MEMTEST_DIR)/handoff_damage/lef --lef $(MEMTEST_HANDOFF)/hdm.lef \
+		--pin-order $(MEMTEST_HANDOFF)/hdm_pin_order.txt --def $(MEMTEST_FINAL)/route.def \
+		--same-as $(SPARE_HANDOFF)/hdm.lef --same-order-as build/handoff/hdm_pin_order.txt 2>&1 \
+		| tee $(MEMTEST_FINAL)/handoff_damage_lef.log
+	python3 -u scripts/damage_liberty.py --views $(MEMTEST_HANDOFF) --out $(MEMTEST_DIR)/handoff_damage/liberty -- \
+		--signoff $(MEMTEST_HANDOFF_SIGNOFF) --def $(MEMTEST_FINAL)/route.def --constraints constraints/hdm \
+		--sta "$(TIMER)" 2>&1 | tee $(MEMTEST_FINAL)/handoff_damage_liberty.log
+
+$(MEMTEST_STAMPS)-handoff.sha256: $(MEMTEST_FINAL)/hdm.gds $(MEMTEST_FINAL)/route.def constraints/hdm_func.sdc \
+		constraints/hdm_shift.sdc flow/handoff.tcl scripts/pin_order.py scripts/lef_antenna.tcl \
+		tools/tools.mk FORCE
+	$(stamp)
+
+$(MEMTEST_HANDOFF)/hdm.lef: $(MEMTEST_STAMPS)-handoff.sha256
+	rm -rf $(MEMTEST_HANDOFF)
+	mkdir -p $(MEMTEST_HANDOFF)
+	cp $(MEMTEST_FINAL)/hdm.gds $(MEMTEST_HANDOFF)/hdm.gds
+	cp $(MEMTEST_FINAL)/route.v $(MEMTEST_HANDOFF)/hdm.v
+	$(MEMTEST_VIEWS) HANDOFF_STEP=extract $(EXTRACT) flow/handoff.tcl 2>&1 | tee $(MEMTEST_FINAL)/handoff_extract.log
+	for view in slow:func fast:func slow:shift fast:shift; do \
+		$(MEMTEST_VIEWS) HANDOFF_CORNER=$${view%:*} HANDOFF_MODE=$${view#*:} $(LAYOUT) flow/handoff.tcl 2>&1 \
+			| tee $(MEMTEST_FINAL)/handoff_$${view#*:}_$${view%:*}.log || exit 1; \
+	done
+	HANDOFF_ODB=$(MEMTEST_FINAL)/route.odb HANDOFF_LEF=$(MEMTEST_HANDOFF)/hdm.lef $(LAYOUT) scripts/lef_antenna.tcl \
+		2>&1 | tee $(MEMTEST_FINAL)/handoff_antenna.log
+	python3 scripts/pin_order.py $(MEMTEST_FINAL)/route.def $(MEMTEST_HANDOFF)/hdm_pin_order.txt
 
 # Own fault bench of release 1.6
 # Each fault class in each SRAM in turn, resets and test_mode in mid-test, on
@@ -2229,3 +2364,18 @@ memtest-faults-gates:
 	@mkdir -p $(MEMTEST_FAULTS_OUT)
 	SIMULATE="$(SIMULATE)" python3 -u scripts/memtest_faults.py --netlist $(MEMTEST_FINAL)/route.v --jobs 2 \
 		--out $(MEMTEST_FAULTS_OUT)/faults_gates 2>&1 | tee $(MEMTEST_FAULTS_OUT)/faults_gates.log
+
+# Picture of release 1.6's routed layout, with the controller (yellow), the
+# collars' access registers and gates (red) and their compare registers
+# (blue) marked
+.PHONY: memtest-picture
+memtest-picture: runs/memtest.png
+
+build/stamps/memtest-picture.sha256: $(MEMTEST_FINAL)/hdm.gds $(MEMTEST_FINAL)/route.def scripts/memtest_picture.py FORCE
+	$(stamp)
+
+runs/memtest.png: build/stamps/memtest-picture.sha256
+	$(PYTHON_EXE) scripts/memtest_picture.py --gds $(MEMTEST_FINAL)/hdm.gds --def $(MEMTEST_FINAL)/route.def \
+		--out $(MEMTEST_FINAL)/memtest.png 2>&1 | tee $(MEMTEST_FINAL)/memtest_picture.log
+	convert $(MEMTEST_FINAL)/memtest.png -colors 32 -set comment "make memtest-picture, from $(MEMTEST_FINAL)/hdm.gds" \
+		PNG8:$@

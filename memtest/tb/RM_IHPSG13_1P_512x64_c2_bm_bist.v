@@ -134,9 +134,11 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
                     same = 0;
                 end
             end
+            // Any prefix may stand before the store's name: a flat netlist's
+            // escaped name, or a flattened one such as u_trace_store
             if (same && name_length > candidate_length) begin
                 character = instance_name[8*candidate_length +: 8];
-                same = character == "." || character == "\\";
+                same = character == "." || character == "\\" || character == "_";
             end
             if (same) begin
                 sram_number = j;
