@@ -2297,6 +2297,16 @@ memtest-reach: build/memtest/src.done
 	python3 -u scripts/spare_reach.py --def $(MEMTEST_FINAL)/route.def --rtl $(MEMTEST_SRC)/rtl/hdm.sv \
 		--out $(MEMTEST_OWN)/spare_reach.txt
 
+# Power at the typical corner and static drop during one whole self-test on
+# the routed netlist, with the sign-off parasitics, beside the workload's on
+# the same layout; at most 50.0 mW and 3% by the timer's figures
+memtest-power:
+	@mkdir -p $(MEMTEST_OWN)
+	SIMULATE="$(SIMULATE)" SIMULATE_DUMP="$(SIMULATE_DUMP)" python3 -u scripts/memtest_power.py \
+		--netlist $(MEMTEST_FINAL)/route.v --def $(MEMTEST_FINAL)/route.def \
+		--spef $(MEMTEST_PARASITICS)/typ_1p20V_25C.spef --workload-bench $(MEMTEST_SRC)/tb \
+		--signoff $(MEMTEST_SIGNOFF_OUT) --out $(MEMTEST_OWN)/power 2>&1 | tee $(MEMTEST_OWN)/power.log
+
 # Hand-off views of release 1.6
 # Built and checked as release 1.4's. The pin order must equal release 1.0's
 # byte for byte, and the abstract must equal release 1.4's but for the pins'

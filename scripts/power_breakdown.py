@@ -224,6 +224,14 @@ class Counts:
         self.high[self.value == 1] += end
         self.unknown[self.left_unknown | (self.value == UNKNOWN)] += end
 
+    def restart(self, start):
+        # Keep each value and count from the window's start
+        self.transitions[:] = 0
+        self.rising[:] = 0
+        self.high = np.where(self.value == 1, -float(start), 0.0)
+        self.unknown = np.where(self.left_unknown | (self.value == UNKNOWN), -float(start), 0.0)
+        self.repeats = 0
+
 
 def fill_unknown(chain, anchors):
     # Hold the last known value through an unknown one, so that an unknown stretch adds no transitions.
@@ -269,11 +277,27 @@ def vector_counts(changes, width, end):
     return transitions, rising, high, unknown
 
 
-def reduce_vcd(vcd, netlist, scope, out):
+def split_block(block, tick):
+    # Cut a block of whole lines before its first time stamp at or after tick
+    chars = np.frombuffer(block, np.uint8)
+    ends = np.flatnonzero(chars == 10)
+    starts = np.concatenate([[0], ends[:-1] + 1])
+    for row in np.flatnonzero(chars[starts] == ord("#")):
+        if int(block[starts[row] + 1:ends[row]]) >= tick:
+            return block[:starts[row]], block[starts[row]:]
+    return block, b""
+
+
+def reduce_vcd(vcd, netlist, scope, out, window=None):
     started = time.time()
     ports, pins, cells = read_netlist(netlist)
     signals, timescale, offset = read_header(vcd, scope, ports, pins)
     unit_ns = timescale_ns(timescale)
+    first_tick = last_tick = None
+    if window:
+        first_tick, last_tick = (round(value / unit_ns) for value in window)
+        if not 0 <= first_tick < last_tick:
+            fail(f"window {window[0]} to {window[1]} ns is empty")
     scalars = [signal for signal in signals.values() if signal.width == 1]
     vectors = {signal.code.encode(): signal for signal in signals.values() if signal.width > 1}
     longest = max(len(code) for code in signals)
@@ -306,6 +330,7 @@ def reduce_vcd(vcd, netlist, scope, out):
     vector_changes = {code: [] for code in vectors}
     current = 0
     unknown_lines = 0
+    phase = "before" if window else "whole"
     with open(vcd, "rb") as stream:
         stream.seek(offset)
         rest = b""
@@ -319,13 +344,35 @@ def reduce_vcd(vcd, netlist, scope, out):
             else:
                 cut = block.rfind(b"\n") + 1
                 block, rest = block[:cut], block[cut:]
+
+            # Window start: values so far, counts from here
+            if block and phase == "before":
+                before, block = split_block(block, first_tick)
+                if before:
+                    current, _ = reduce_block(before, current, table, longest, counts, vectors, vector_changes,
+                                              watched, watched_lines)
+                if block:
+                    counts.restart(first_tick)
+                    for code, changes in vector_changes.items():
+                        vector_changes[code] = [(first_tick, changes[-1][1])] if changes else []
+                    phase = "inside"
+
+            # Window end
+            beyond = b""
+            if block and phase == "inside":
+                block, beyond = split_block(block, last_tick)
             if block:
                 current, chunk_unknown = reduce_block(block, current, table, longest, counts, vectors,
                                                       vector_changes, watched, watched_lines)
                 unknown_lines += chunk_unknown
+            if beyond:
+                phase = "after"
+                break
             if not data:
                 break
-    end = current
+    if phase in ("before", "inside"):
+        fail(f"{vcd} ends at {current * unit_ns:.3f} ns, before the window's end at {last_tick * unit_ns:.3f} ns")
+    end = last_tick if window else current
     counts.finish(end)
     window_ns = end * unit_ns
 
@@ -337,6 +384,8 @@ def reduce_vcd(vcd, netlist, scope, out):
                          f"{counts.high[index] * unit_ns:.3f}\t{counts.unknown[index] * unit_ns:.3f}")
     for code, signal in vectors.items():
         transitions, rising, high, unknown = vector_counts(vector_changes[code], signal.width, end)
+        if window:
+            unknown = unknown - first_tick
         low = min(signal.msb, signal.lsb)
         for bit in range(signal.width):
             index = low + bit if signal.lsb <= signal.msb else low + signal.width - 1 - bit
@@ -347,7 +396,10 @@ def reduce_vcd(vcd, netlist, scope, out):
     out.parent.mkdir(parents=True, exist_ok=True)
     with open(out, "w") as stream:
         stream.write(f"# activity of {scope} in {Path(vcd).name}\n")
-        stream.write(f"# window_ns\t0\t{window_ns:.3f}\n")
+        if window:
+            stream.write(f"# window_ns\t{first_tick * unit_ns:.3f}\t{window_ns:.3f}\n")
+        else:
+            stream.write(f"# window_ns\t0\t{window_ns:.3f}\n")
         stream.write("pin\ttransitions\trising\thigh_ns\tunknown_ns\n")
         stream.write("\n".join(sorted(lines)) + "\n")
 
@@ -366,6 +418,8 @@ def reduce_vcd(vcd, netlist, scope, out):
             clock_values, clock_times = values[clock], times[clock]
             previous = np.concatenate([[UNKNOWN], clock_values[:-1]])
             rises = clock_times[(clock_values == 1) & (previous == 0)]
+            if window:
+                rises = rises[rises >= first_tick]
             enable = ids == pair[ENABLE_PIN]
             enable_values, enable_times = values[enable], times[enable]
             before = np.searchsorted(enable_times, rises, side="left") - 1
@@ -374,7 +428,11 @@ def reduce_vcd(vcd, netlist, scope, out):
             high[valid] = enable_values[before[valid]] == 1
             stream.write(f"{instance}\t{len(rises)}\t{int(high.sum())}\n")
 
-    say(f"{len(lines)} pins over {window_ns:.3f} ns written to {out} in {time.time() - started:.0f} s")
+    if window:
+        say(f"{len(lines)} pins from {first_tick * unit_ns:.3f} to {window_ns:.3f} ns written to {out} in "
+            f"{time.time() - started:.0f} s")
+    else:
+        say(f"{len(lines)} pins over {window_ns:.3f} ns written to {out} in {time.time() - started:.0f} s")
     if counts.repeats:
         say(f"{counts.repeats} value changes repeat the value before them and are not counted")
     if unknown_lines:
@@ -1152,6 +1210,8 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--scope", default=SCOPE)
     command.add_argument("--out", required=True)
+    command.add_argument("--window", nargs=2, type=float, metavar=("START_NS", "END_NS"),
+                         help="count only the value changes from START_NS up to, not including, END_NS")
 
     command = commands.add_parser("report", help="power of each instance")
     report_options(command)
@@ -1178,7 +1238,7 @@ def main():
         simulate(args.netlist, args.bench, args.vcd, args.simulator, args.dump_option, args.period_ns,
                  Path(args.vcd).with_suffix(".log"))
     elif args.command == "activity":
-        reduce_vcd(args.vcd, args.netlist, args.scope, args.out)
+        reduce_vcd(args.vcd, args.netlist, args.scope, args.out, args.window)
     elif args.command == "report":
         report(args.def_file, args.spef, args.activity, args.out, args.timer)
     elif args.command == "tables":
