@@ -228,7 +228,7 @@ sram-cones:
 	$(LAYOUT) scripts/sram_cones.tcl 2>&1 | tee build/own/sram_cones.log
 
 # Full sign-off
-# Rebuilds the six configurations to GDS, runs the sign-off command on each
+# Rebuilds the seven configurations to GDS, runs the sign-off command on each
 # and then its own checks and hand-off views, with the mutant proofs and the
 # timing record of release 1.0. The verdict line decides: PASS signs off,
 # OPEN leaves every miss on the pending list, FAIL and ERROR stop make. Each
@@ -237,8 +237,8 @@ sram-cones:
 # first, by the make call above them.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-140
 
-signoff: signoff-1.0 signoff-1.1 signoff-140 signoff-1.3 signoff-1.4 signoff-1.5
-	@echo "signoff: releases 1.0, 1.1, 1.2 (the 140 MHz grade), 1.3, 1.4 and 1.5 passed"
+signoff: signoff-1.0 signoff-1.1 signoff-140 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
+	@echo "signoff: releases 1.0, 1.1, 1.2 (the 140 MHz grade), 1.3, 1.4, 1.5 and 1.6 passed"
 
 signoff-1.0: build/flow/hdm.gds
 	@mkdir -p build/signoff

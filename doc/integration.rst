@@ -265,6 +265,60 @@ A chip already built with release 1.4 needs new masks of the layers that
 release 1.4's, so the insertion delays and the port budgets stay within a few
 picoseconds of release 1.4's.
 
+Release 1.6, the memory self-test
+---------------------------------
+
+Release 1.6 adds a memory self-test of the eight SRAMs (interface
+specification, section Memory test from release 1.6) and sets the interface
+revision in the status header to 2. It has release 1.5's function otherwise,
+release 1.0's outline, pins and pin order, and a new layout. ``make
+memtest-handoff`` builds its views into ``build/memtest/handoff/`` and checks
+them as release 1.4's are checked, against release 1.6's layout and its last
+sign-off run.
+
+Software reads the status header first. A revision of 2 means that the block
+takes the memory-test packet (type 0x06) and has release 1.5's restart flag
+in ``[0]``. A block of an earlier release counts the packet as malformed. To
+run the test, send the single-beat packet and wait for the 0x04 frame, which
+follows every earlier frame. ``in_tready`` stays low from the beat after the
+header until the frame has entered the output FIFO, which takes 24,596
+``core_clk`` cycles (205 us at 120 MHz) after the header when no block is in
+flight. Bits ``[7:0]`` of the header give each SRAM's result, and the data
+beat gives the first failure's SRAM, march element and address. The
+demodulator then restarts as after a valid write, so the next complete block
+is block 0, and the next status read reports the restart. The configuration
+is kept. A core reset during the test ends it without a response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.6 against release 1.4
+   * - ``hdm.gds``, ``hdm.v``
+     - replace: a new layout, with the self-test's controller and collars
+       and release 1.4's 57 spare clusters, all free
+   * - ``hdm.lef``
+     - replace: the outline, pins, layers and obstructions are release
+       1.4's, and only the pins' antenna figures differ
+   * - ``hdm_slow.lib``, ``hdm_fast.lib``, ``hdm_shift_slow.lib``,
+       ``hdm_shift_fast.lib`` and their ``.latency`` files
+     - replace: written from release 1.6's layout, whose clock tree is new
+   * - ``hdm_slow.spef``, ``hdm_fast.spef``
+     - replace
+   * - ``hdm_func.sdc``, ``hdm_shift.sdc``
+     - replace: release 1.4's constraints, written again with the new views
+   * - ``hdm_pin_order.txt``
+     - keep: equal to release 1.0's
+
+The port budgets count from the clock arrivals that the ``.latency`` files
+give: on ``core_clk`` 2.00 to 2.25 ns at the slow corner and 0.85 to 0.99 ns
+at the fast one, and on ``fabric_clk`` 0.96 to 1.07 ns and 0.40 to 0.45 ns.
+The core clock arrives about 0.18 ns later than in release 1.4, so a chip
+that balances its clock to release 1.4's insertion delay must balance it to
+release 1.6's ``.latency`` files instead. The functional and shift views are
+at most 8 ps optimistic against sign-off (``make memtest-handoff`` on the
+first layout of release 1.6, ``scan_in[2]`` input setup at the slow corner).
+
 Release 1.3, the power-recovered block
 --------------------------------------
 

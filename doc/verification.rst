@@ -665,6 +665,113 @@ with one cell moved and on a mask list without Metal5. The schedule bench
 runs on release 1.5 with its own bench and vectors (``make
 survivors-bench``) and gives the table above.
 
+Release 1.6
+-----------
+
+Release 1.6 is verified with release 1.5's testbench, model and vectors as
+patched by ``memtest/tb.patch`` and ``memtest/model.patch``, and with an SRAM
+model of the project's own (``memtest/tb/``) that behaves as the kit's and
+adds one fault, named by the plus-argument ``+mem_fault``, to the accesses of
+the BIST port only. The patched checker takes the 0x04 frame and requires
+revision 2 in every status header. The patched model runs the march of the
+interface specification on eight memories with the run's fault and gives the
+expected response, and stops on a fault whose response would depend on the
+SRAMs' contents from before the test.
+
+Eleven of the twelve runs send memory-test packets, 14 whole tests and one
+cut by a core reset. Ten of them carry a fault, one SRAM each and all eight
+used, and across them every bit of the response's first-failure fields and
+every flag bit is seen at 0 and at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fault
+     - Response
+     - Cases
+   * - ``backpressure`` seeds 1 and 2, ``config``
+     - coupling in SRAM 3
+     - ``04000008 8303000c``
+     - a test under output backpressure, behind a pending status read
+   * - ``limits``
+     - transition in SRAM 2
+     - ``04000004 820201ff``
+     - a test between blocks
+   * - ``malformed``
+     - stuck at 0 in SRAM 1
+     - ``04000002 810200aa``
+     - tests that cut a shot packet, with and without ``in_tlast``
+   * - ``saturation``
+     - coupling in SRAM 4
+     - ``04000010 84040190``
+     - a test between blocks
+   * - ``stale``
+     - coupling within one word of SRAM 7
+     - ``04000080 870700f3``
+     - two tests in a row, shots offered with no gap while ``in_tready`` is
+       low
+   * - ``core_reset``
+     - decoder in SRAM 0
+     - ``04000001 80010155``
+     - a test right after each core reset, a core reset in mid-test
+   * - ``fabric_reset``
+     - mask bit stuck at 1 in SRAM 6
+     - ``04000040 860c0000``
+     - a test right after each fabric reset, a fabric reset across a test's
+       end
+   * - ``reset_length`` seed 1
+     - stuck at 1 in SRAM 5
+     - ``04000020 850101cc``
+     - a test after the case
+   * - ``raw_pipe``
+     - none
+     - ``04000000 00000000``
+     - a test behind four status reads with ``out_tready`` low
+
+Every run with a test checks the response and the restart flag of the next
+status read against the patched model, and that ``in_tready`` stays low from
+the beat after the header until the response has entered the FIFO. Where the
+processing side is idle the bench measures ``memtest_cycles``, 24,596 from
+the header's cycle to ``in_tready``, and fails on any other figure. The
+workload carries no test and measures 2,086 block cycles. All twelve runs,
+``arctan``, ``restart`` and ``restart_backpressure`` seeds 1 and 2 pass on the
+RTL, and the twelve in sign-off on the synthesized and routed netlists.
+
+The fault bench of the project's own (``make memtest-faults`` on the RTL,
+``make memtest-faults-gates`` on the routed netlist) runs 87 cases: without a
+fault, nine fault kinds (stuck at 0 and 1, both transitions, decoder,
+coupling across words and within a word, mask bit stuck at 1 and at 0) in
+each SRAM, shots just before a test, core resets at seven points of a test
+among them the cycles next to each change of ``A_BIST_EN``, short and long
+fabric resets, and ``test_mode`` raised at two points. Each fault case
+requires its SRAM's flag alone and, where the first failure does not depend
+on the SRAMs' contents before the test, its element and address. A monitor
+on every macro's pins fails any access next to a change of ``A_BIST_EN`` and
+any functional access while a store is under test. All 87 pass on the RTL
+and on the routed netlist of layout K2. The bench fails with a fault and no
+expected flag, with no fault and an expected flag, with one collar's flag
+tied to 0 (the nine cases of that SRAM), without the idle cycle at a test's
+start (all 87, from both the monitor and the wrapper's assertion), with
+``test_mode`` no longer holding ``A_BIST_EN`` low, and with the bit-mask
+element's first form, whose second write could not show a mask bit stuck at
+1 on an even bit.
+
+Sign-off's mutant check of ``hdm-1.6`` on the RTL, before layout, caught 26
+of 30 in the whole draw and 18 of 20 in control logic. No survivor lies in
+the self-test's logic. The survivors are those of release 1.5: the FIFO's
+``read_gray`` reset and the arctangent's narrowing shift, whose proofs of
+release 1.3 (``make power-formal``) hold, since ``hdm_async_fifo.sv``,
+``hdm_arctan.sv``, ``hdm_framer.sv`` and ``hdm_lane.sv`` are release 1.3's
+byte for byte, and the trace SRAM's ``A_MEN`` and the previous-phase gate's
+``SCE``, which the schedule bench catches on release 1.6 with its own runs,
+faults and SRAM model (``make survivors-bench``, 8 passed).
+
+Gate-level runs, equivalence, coverage (99.8% of lines and branches, the
+controller's unreachable ``default`` aside), crossings and the four-state
+reset simulation pass on layout K2. Scan shift passes through all eight
+chains, with the controller's and the collars' registers in the core chains.
+
 Known gaps
 ----------
 
@@ -847,3 +954,20 @@ Known gaps
 - Signal routes cross the SRAM rows on TopMetal1 between the power straps
   (90,891 um of wire), where the first floorplan meant to leave TopMetal1 to
   the power grid. The raw-trace bus stays in the middle channel.
+- Release 1.6's per-macro assertion that keeps both SRAM ports idle next to
+  a change of ``A_BIST_EN`` sits in the RTL's SRAM wrapper, so sign-off's
+  gate-level runs do not carry it. The fault bench's pin monitor checks the
+  same rule on the routed netlist.
+- In release 1.6's twelve runs the fault of a run is the same in every test
+  of that run, so a controller that kept the last test's flags or first
+  failure would give the same responses. Only a core reset clears them
+  between the fault bench's runs.
+- The power figures are the timer's, as sign-off's are, and the
+  specification's limits were set from them. The timer weights each state of
+  an SRAM's clock pin energy by the product of the enable, write and read
+  duties, as if they were independent. Counted from the levels before each
+  clock edge, release 1.6 takes 55.73 mW during the test and 60.16 mW at the
+  workload, where the timer gives 48.97 mW and 50.12 mW (``make
+  memtest-power`` on layout K2).
+- Release 1.6's sign-off mutant draw passes at 26 of 30, exactly at the
+  bar, with the four survivors of release 1.5.

@@ -412,3 +412,32 @@ failing paths, the diagnosis and the fix of each run.
      - 762,522
      - ``release-1.5.rst``; same layouts as S5, E2, G4, W2, X3 and Z1, routed
        DEFs identical
+   * - K1
+     - 60acba1
+     - global route, release 1.6's netlist with release 1.4's settings
+     - +0.376
+     - +3.497
+     - 0
+     - not timed
+     - 0 at the SRAM pin edges, 2 tracks of Metal1 in the middle band
+     - not routed
+     - 600,717 (synthesized)
+     - ``memtest-closing.rst``
+   * - K2
+     - d4bfc9b
+     - collars and controller fenced, BIST clocks joined after the tree;
+       full sign-off with ``--record``, OPEN on the power goal (50.686 mW
+       against 50.0 mW); routed DEF MD5 84e0ba64a6276547ce52d5f8d7342bdc,
+       rebuilt byte for byte from an empty build folder at 6851450
+     - +0.402
+     - +3.572
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 806,320
+     - ``memtest-closing.rst``, ``signoff-1.6.txt``, ``memtest-paths.rst``,
+       ``memtest-stall.rst``, ``memtest-test-paths.txt``,
+       ``memtest-sram-edges.txt``, ``memtest-clocks.txt``,
+       ``memtest-breakdown.txt``, ``memtest-power.txt``,
+       ``memtest-spare-report.txt``, ``memtest-reach.txt``
