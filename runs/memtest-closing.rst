@@ -75,6 +75,10 @@ within the same limit.
      - 0.160 ns, 0.975 ns
      - 0.215 ns, 0.864 ns
      - ``make memtest-clock-gates``
+   * - Fabric clock skew and mean insertion delay, slow and fast
+     - 0.017 ns, 0.995 ns; 0.008 ns, 0.448 ns
+     - 0.010 ns, 1.113 ns; 0.053 ns, 0.518 ns
+     - ``make memtest-clock-gates``
    * - SRAM clock advance, slow and fast
      - 0.967 to 1.031 ns, 0.396 to 0.459 ns
      - 0.927 to 1.067 ns, 0.381 to 0.503 ns
