@@ -146,7 +146,13 @@ and the whole tree is deeper. Four scratch placements, with and without the
 fences and with other seeds, gave trees whose shortest paths are 5 to 7
 buffers deep too, so the fences are not the cause. Taking the BIST clock
 pins off the net before the SRAMs' latency is set, rather than after, gave
-the same tree. The cause is still open. The comparators see the functional reads,
+the same tree. Tree stages on K2's placement with the self-test's 325 clock
+pins taken off the net gave paths 5 to 14 buffers deep, the SRAM clocks at
+1.085 ns and 1,670 buffers, and with only the eight collar gates taken off 5
+to 14, 1.033 ns and 1,652 buffers, so the self-test's own sinks are not the
+cause either. The root buffer of K2's tree drives a single buffer, where
+release 1.4's drives five, the SRAMs' branch among them. The cause is still
+open. The comparators see the functional reads,
 but the self-test's cells take only 0.065 mW at the workload, so their inputs
 are not isolated.
 
