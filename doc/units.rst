@@ -196,3 +196,65 @@ Sequencer to framer
    * - ``cut_frames``
      - 8
      - from the framer: frames cut by fabric resets
+
+Memory self-test, from release 1.6
+----------------------------------
+
+The controller ``hdm_memtest`` and the eight collars ``hdm_memtest_collar``
+run on clock gates of their own from the ungated ``core_clk`` and are never
+stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``test_pending``
+     - ingest
+     - controller, ingest's ``in_tready``
+     - a memory-test packet waits or runs, from the cycle after its header
+       until its response has entered the FIFO
+   * - ``test_idle``
+     - sequencer
+     - controller
+     - the sequencer is idle and stalled, with no block waiting
+   * - ``test_finished``
+     - controller
+     - sequencer, stall condition
+     - the test has ended and its response waits; clears the idle term of
+       ``stall_next``
+   * - ``test_done``
+     - sequencer
+     - ingest, controller
+     - the response has entered the FIFO, in the cycle that the stall lets
+       through
+   * - ``test_store_enable[s]``, ``test_store_access[s]``, ``test_write``,
+       ``test_read``, ``test_address``, ``test_data_even``,
+       ``test_data_odd``, ``test_mask_even``, ``test_mask_odd``
+     - controller
+     - the four collars of store s (0 trace, 1 state)
+     - one access each cycle, registered by the collars a cycle later
+       beside the SRAM pins
+   * - ``test_clock_on``, ``test_clear``
+     - controller
+     - collars
+     - the collars' clock enable while the test runs, and the clear of their
+       flags at its start
+   * - ``test_read_taken``
+     - collar
+     - its row's stall gate and the read register's gate
+     - the SRAM has just taken a test read, so the read register loads in
+       the next cycle with the stall set
+   * - ``test_failed[7:0]``, ``test_fail_event[7:0]``
+     - collars
+     - sequencer, controller
+     - each SRAM's sticky flag for the response header, and the pulse of its
+       first failure, which the controller records with the element and
+       address of the access
+   * - ``test_first_failure[16:0]``
+     - controller
+     - sequencer
+     - seen, SRAM, element and address of the first failure, for the
+       response's data beat
