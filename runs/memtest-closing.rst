@@ -234,3 +234,19 @@ and checked the views (pin order equal to release 1.0's byte for byte, the
 abstract equal to release 1.4's but for 315 pins' antenna figures, the
 timing views at most 8 ps optimistic), and ``make memtest-handoff-damage``
 saw every damaged copy fail.
+
+Earlier releases
+----------------
+
+Release 1.6 changed shared flow scripts: ``flow/scan.tcl`` no longer lets a
+spare flop end a scan chain, and ``flow/floorplan.tcl``, ``flow/cts.tcl``,
+``flow/route.tcl`` and ``flow/global_route.tcl`` have hooks that only
+``flow/hdm-1.6.tcl`` switches on. With these scripts, release 1.3's layout
+(``make power-gds`` into an empty build folder) and release 1.4's (``make
+spare-gds`` into an empty build folder) came out byte for byte as released
+(routed DEF MD5 15051642fd4d0d61cce4106a2b8e0e53 and
+294f7908b1d9eb353982e14e82d81255), and release 1.0's tree and routing stages
+and release 1.4's floorplan, placement, tree and routing stages equal their
+earlier outputs. Releases 1.0 to 1.2 and 1.5 were not rebuilt from an empty
+folder here; the release run rebuilds all seven.
+
