@@ -245,8 +245,9 @@ spare flop end a scan chain, and ``flow/floorplan.tcl``, ``flow/cts.tcl``,
 (``make power-gds`` into an empty build folder) and release 1.4's (``make
 spare-gds`` into an empty build folder) came out byte for byte as released
 (routed DEF MD5 15051642fd4d0d61cce4106a2b8e0e53 and
-294f7908b1d9eb353982e14e82d81255), and release 1.0's tree and routing stages
-and release 1.4's floorplan, placement, tree and routing stages equal their
-earlier outputs. Releases 1.0 to 1.2 and 1.5 were not rebuilt from an empty
-folder here; the release run rebuilds all seven.
+294f7908b1d9eb353982e14e82d81255), Release 1.0's layout and the 140 MHz grade's, whose stages
+reran in the working build folder after the scripts changed, also came out
+byte for byte (61dd737c88a3b0c44d8d4e712e1b037f and
+3299f2652c473e2d5335709c4b1750f3). Releases 1.0, 1.1, 1.2 and 1.5 were not
+rebuilt from an empty folder here; the release run rebuilds all seven.
 
