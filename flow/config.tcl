@@ -26,6 +26,16 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
     source $::env(FLOW_SETTINGS)
 }
 
+# Options of every hold repair
+# Where the configuration asks, hold repair pads only the ends that miss its
+# margin and keeps nothing in hand at the ends that meet it.
+proc hold_options {} {
+    if {[info exists ::hold_missed_only] && $::hold_missed_only} {
+        return -hold_missed_only
+    }
+    return {}
+}
+
 # Hold the buffer at every signal port, where the configuration asks
 # Hold repair otherwise shrinks a port's buffer to slow the path behind it,
 # which leaves a cell of the smallest drive on a long port net. The buffers

@@ -62,6 +62,18 @@ if {[info exists sram_bist_clock_joined]} {
     detach_sram_bist_clocks
 }
 
+# Put the core clock's root buffer in place, where the configuration gives one
+# Without it the builder puts its own root buffer beside the port when the
+# tree's centre lies too far from the port for the port's driver, which
+# adds a level of buffers and its wire above every sink. The buffer is held,
+# so that the builder builds the tree from its output.
+if {[info exists clock_root_place]} {
+    set root [insert_buffer -net core_clk -buffer_cell $clock_root_cell -buffer_name clock_root \
+        -net_name clock_root_net -location $clock_root_place]
+    set_dont_touch $root
+    puts "cts: core clock root buffer [get_full_name $root] at $clock_root_place"
+}
+
 # Build the trees
 # The cells' Liberty allows a fanout of 8, which binds every tree net.
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
@@ -209,7 +221,7 @@ repair_design -max_wire_length 1000
 # Hold is repaired to 0.1 ns, so that the SRAM inputs keep slack once the
 # wires are extracted.
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}[hold_options]
 
 # Legalize and power the new cells
 detailed_placement

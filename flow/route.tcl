@@ -102,7 +102,7 @@ report_corners "route: global"
 # Slew and load are not repaired again here, since the SRAM diodes count as
 # loads to the repair and a buffer could part a diode from its pin.
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}[hold_options]
 detailed_placement
 file delete -force $flow_dir/congestion.rpt
 global_route -congestion_report_file $flow_dir/congestion.rpt -congestion_iterations 100 -verbose

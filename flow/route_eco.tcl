@@ -176,7 +176,7 @@ foreach corner {slow fast} {
     }
 }
 if {![info exists eco_hold_misses_only] || !$eco_hold_misses_only || $hold_worst < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_options]
 } else {
     puts [format "route eco: worst hold slack %.3f ns meets the margin, no hold repair" $hold_worst]
 }

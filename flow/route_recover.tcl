@@ -100,7 +100,22 @@ proc cell_figures {} {
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $recover_dir/before.spef
 read_corner_parasitics $recover_dir/before.spef
+# Worst slack of either corner
+proc worst_slack {delay} {
+    set worst ""
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
 report_slack "route recover: before"
+set hold_before [worst_slack min]
 lassign [cell_figures] count_before area_before
 puts [format "route recover: before %d cells, %.0f um2" $count_before $area_before]
 
@@ -370,23 +385,20 @@ report_slack "route recover: buffers taken out"
 # Recovery keeps the setup margin at the slow corner and the hold margin at
 # both corners. Repair runs only where an end has fallen below them, since
 # hold repair otherwise pads ends that meet the margin.
-proc worst_slack {delay} {
-    set worst ""
-    foreach corner {slow fast} {
-        foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-        }
-    }
-    return $worst
-}
 if {[worst_slack max] < $recover_setup_margin} {
     repair_timing -setup -setup_margin $recover_setup_margin
 }
-if {[worst_slack min] < $recover_hold_margin} {
-    repair_timing -hold -hold_margin $recover_hold_margin
+# Where the configuration asks, hold is mended only below the worst hold
+# slack that the routed layout brought, where that lies inside the margin:
+# recovery then mends what its own changes took, and the ends that routing
+# left inside the margin, which meet hold, keep their cells.
+set hold_floor $recover_hold_margin
+if {[info exists recover_hold_from_start] && $hold_before < $hold_floor} {
+    set hold_floor [expr {max(0.0, $hold_before)}]
+    puts [format "route recover: hold mended below %.3f ns, the routed layout's worst" $hold_floor]
+}
+if {[worst_slack min] < $hold_floor} {
+    repair_timing -hold -hold_margin $hold_floor {*}[hold_options]
 }
 detailed_placement
 check_placement
