@@ -60,17 +60,40 @@ set spare_row_width 60.0
 # the registers over 300 to 600 um of the edge.
 set collar_fence {344.0 440.0 2 6}
 
-# Controller in the middle channel
-# The controller's registers are fenced into the middle channel, where the
-# first placement put them. With the collars fenced, the placer otherwise
-# moved the controller into lane 1's band beside the sequencer.
-set controller_fence {760.0 700.0 920.0 780.0}
+# Controller beside the sequencer
+# The controller has no fence: the placer puts it beside the sequencer, in
+# lane 1's band above the trace store's west half. Fenced into the middle
+# channel at x 760 to 920 um, y 700 to 780 um (layouts K2 to K5), it took the
+# place where release 1.4's placement has the broadcast unit, which moved
+# 350 um west and spread, and the workload took 0.29 mW more (K3 against
+# K6).
 
 # Metal1 at the SRAM corners
 # Global routing leaves Metal1 alone within 8 um of each SRAM corner. The
 # routing stage's first trial stopped on one track of Metal1 overflow at two
 # corners after hold repair.
 set sram_corner_keepout 8.0
+
+# Core clock root buffer
+# The core clock's port lies on the south edge at x 1138 um. The tree's
+# centre lies about 1,050 um from it, too far for the port's driver, so the
+# builder put its own root buffer beside the port, one level above the tree
+# (layout K2): every path was a level deeper, the SRAM clocks hung five
+# buffers below the root and the registers came 0.18 ns later than in
+# release 1.4. A root buffer held 420 um north of the port, within the reach
+# that release 1.4's port drove, gives paths 4 to 12 buffers deep and the
+# SRAM clocks at 0.81 to 0.84 ns (layout K3).
+set clock_root_cell sg13g2_buf_16
+set clock_root_place {1138.0 420.0}
+
+# Hold repair
+# Every hold repair pads only the ends that miss its margin. Padding ends
+# that met it cost 767 hold cells in the timing ECO of layout K6, for two
+# ends that missed, and 620 in the recovery of layout K2, for three.
+# Recovery also mends hold only below the worst hold slack that routing
+# left, where that lies inside its margin.
+set hold_missed_only 1
+set recover_hold_from_start 1
 
 # Power recovery on the routed layout, as for releases 1.3 and 1.4
 set recover_dir $memtest_dir/recover
