@@ -95,6 +95,12 @@ set clock_root_place {1138.0 420.0}
 set hold_missed_only 1
 set recover_hold_from_start 1
 
+# Shift enable buffers
+# Recovery leaves the shift enable's buffer tree as built. Taken down to the
+# smallest drive, its third level's buffer missed the slew limit of its
+# eight loads by up to 0.28 ns at the slow corner (layout K8).
+set recover_hold_scan_enable 1
+
 # Power recovery on the routed layout, as for releases 1.3 and 1.4
 set recover_dir $memtest_dir/recover
 set recover_setup_margin 0.25

@@ -197,6 +197,18 @@ foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
         set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
     }
 }
+# The shift enable's buffer tree, where the configuration asks
+# Case analysis holds scan_en in both modes, so recovery sees no edge on its
+# nets and takes every buffer of the tree down to the smallest drive, under
+# which an upper level's long branches miss the slew limit of their loads at
+# the slow corner.
+if {[info exists recover_hold_scan_enable] && $recover_hold_scan_enable} {
+    foreach inst [$block getInsts] {
+        if {[string match scan_en_buffer_* [$inst getName]]} {
+            hold_cell $inst "shift enable buffers"
+        }
+    }
+}
 dict for {reason count} $held {
     puts "route recover: $count cells held, $reason"
 }
