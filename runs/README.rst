@@ -436,6 +436,91 @@ failing paths, the diagnosis and the fix of each run.
      - 0
      - 0
      - 806,320
+     - ``memtest-closing.rst`` (the other release 1.6 records now give K9)
+   * - K3
+     - 926d46f
+     - routed and recovered; root buffer held north of the clock port, on K2's placement (hooks of this commit, settings as the closing record gives them); sign-off's slack and power
+       checks only, 50.300 mW at the workload
+     - +0.398
+     - not kept
+     - 0
+     - +0.070 (fast)
+     - not kept
+     - not run
+     - not kept
+     - ``memtest-closing.rst``
+   * - K4
+     - 926d46f
+     - routed and recovered; K3 with hold repair of misses only (hooks of this commit, settings as the closing record gives them); sign-off's slack and power
+       checks only, 50.315 mW at the workload
+     - +0.427
+     - not kept
+     - 0
+     - +0.058 (fast)
+     - not kept
+     - not run
+     - not kept
+     - ``memtest-closing.rst``
+   * - K5
+     - 926d46f
+     - routed and recovered; K3 with recovery's setup margin at 0.10 ns (hooks of this commit, settings as the closing record gives them); sign-off's slack and power
+       checks only, 50.296 mW at the workload
+     - +0.294
+     - not kept
+     - 0
+     - +0.070 (fast)
+     - not kept
+     - not run
+     - not kept
+     - ``memtest-closing.rst``
+   * - K6
+     - 926d46f
+     - routed and recovered; K3's settings, controller unfenced, new placement (hooks of this commit, settings as the closing record gives them); sign-off's slack and power
+       checks only, 50.011 mW at the workload
+     - +0.311
+     - not kept
+     - 0
+     - +0.091 (fast)
+     - not kept
+     - not run
+     - not kept
+     - ``memtest-closing.rst``
+   * - K7
+     - 926d46f
+     - routed and recovered; K3's settings, controller fenced nearer the vertical channel (hooks of this commit, settings as the closing record gives them); sign-off's slack and power
+       checks only, 50.295 mW at the workload
+     - +0.322
+     - not kept
+     - 0
+     - +0.057 (fast)
+     - not kept
+     - not run
+     - not kept
+     - ``memtest-closing.rst``
+   * - K8
+     - e91811e
+     - routed and recovered; K6 with hold repair of misses only; electrical check failed on the shift enable's tree; sign-off's slack and power
+       checks only, 49.838 mW at the workload
+     - +0.340
+     - not kept
+     - 0
+     - +0.069 (fast)
+     - not kept
+     - not run
+     - not kept
+     - ``memtest-closing.rst``
+   * - K9
+     - 04e6452
+     - K8 with the shift enable's tree held through recovery; full sign-off
+       with ``--record``, SIGNOFF PASS, 49.849 mW at the workload; routed
+       DEF MD5 c7681a39f1eb276d6703a27555d1b457
+     - +0.342
+     - +3.038
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 801,538
      - ``memtest-closing.rst``, ``signoff-1.6.txt``, ``memtest-paths.rst``,
        ``memtest-stall.rst``, ``memtest-test-paths.txt``,
        ``memtest-sram-edges.txt``, ``memtest-clocks.txt``,

@@ -71,19 +71,19 @@ hdm-1.5,timed_endpoints,40130
 hdm-1.5,wire_length_um,2.82599e+06
 hdm-1.6,bench_block_cycles,2086
 hdm-1.6,bench_memtest_cycles,24596
-hdm-1.6,cell_area_um2,806318
+hdm-1.6,cell_area_um2,801538
 hdm-1.6,core_area_um2,3.64796e+06
 hdm-1.6,die_area_um2,3.73368e+06
 hdm-1.6,excepted_endpoints,12248
 hdm-1.6,exceptions,16
-hdm-1.6,hold_slack_ns,0.094848
+hdm-1.6,hold_slack_ns,0.067614
 hdm-1.6,max_delays_ns,33.333
 hdm-1.6,period_ns,8.333
-hdm-1.6,power_mw,50.6858
-hdm-1.6,setup_slack_ns,0.40203
+hdm-1.6,power_mw,49.8494
+hdm-1.6,setup_slack_ns,0.342485
 hdm-1.6,synth_cells,32806
 hdm-1.6,timed_endpoints,44330
-hdm-1.6,wire_length_um,3.15295e+06
+hdm-1.6,wire_length_um,3.01631e+06
 hdm-140,bench_block_cycles,2093
 hdm-140,cell_area_um2,827337
 hdm-140,core_area_um2,3.64796e+06
