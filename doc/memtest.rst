@@ -101,7 +101,10 @@ The logic
      - Place
      - Contents
    * - controller ``hdm_memtest``
-     - middle channel, beside the sequencer
+     - beside the sequencer, in lane 1's band above the trace store's west
+       half; the middle channel holds the broadcast unit, whose place a
+       fenced controller took at a cost of 0.29 mW (Release 1.6 closing
+       record, section Power)
      - hand-off from the parser and to the sequencer, state, element,
        address and access counters, the access registers sent to the
        collars, the trail of element and address that meets each comparison,

@@ -749,7 +749,7 @@ requires its SRAM's flag alone and, where the first failure does not depend
 on the SRAMs' contents before the test, its element and address. A monitor
 on every macro's pins fails any access next to a change of ``A_BIST_EN`` and
 any functional access while a store is under test. All 87 pass on the RTL
-and on the routed netlist of layout K2. The bench fails with a fault and no
+and on the routed netlist of layout K9. The bench fails with a fault and no
 expected flag, with no fault and an expected flag, with one collar's flag
 tied to 0 (the nine cases of that SRAM), without the idle cycle at a test's
 start (all 87, from both the monitor and the wrapper's assertion), with
@@ -769,7 +769,7 @@ faults and SRAM model (``make survivors-bench``, 8 passed).
 
 Gate-level runs, equivalence, coverage (99.8% of lines and branches, the
 controller's unreachable ``default`` aside), crossings and the four-state
-reset simulation pass on layout K2. Scan shift passes through all eight
+reset simulation pass on layout K9. Scan shift passes through all eight
 chains, with the controller's and the collars' registers in the core chains.
 
 Known gaps
@@ -966,8 +966,8 @@ Known gaps
   specification's limits were set from them. The timer weights each state of
   an SRAM's clock pin energy by the product of the enable, write and read
   duties, as if they were independent. Counted from the levels before each
-  clock edge, release 1.6 takes 55.73 mW during the test and 60.16 mW at the
-  workload, where the timer gives 48.97 mW and 50.12 mW (``make
-  memtest-power`` on layout K2).
+  clock edge, release 1.6 takes 55.56 mW during the test and 59.32 mW at the
+  workload, where the timer gives 48.80 mW and 49.29 mW (``make
+  memtest-power`` on layout K9).
 - Release 1.6's sign-off mutant draw passes at 26 of 30, exactly at the
   bar, with the four survivors of release 1.5.
