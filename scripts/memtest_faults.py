@@ -261,6 +261,31 @@ def other_cases():
         cases.append({"name": f"test_mode.{event_at}", "scenario": "test_mode", "model": "kit",
                       "event_at": event_at, "event_length": 200, "flags": 0, "first": 0,
                       "mask": 0xFFFF_FFFF, "tready": READY_CYCLES})
+
+    # Two tests with no reset between them: a fault in the first test alone,
+    # which the second must not report, so that flags or a first failure
+    # kept from one test to the next fail; and a fault in both, which the
+    # second must report again
+    for name, fault, tests in (("first_only.stuck", "stuck:1:77:9:0", 1),
+                               ("first_only.decoder", "decoder:4:130:0:0:131:0", 1),
+                               ("first_only.coupling", "coupling:7:400:50:1:12:3", 1),
+                               ("both_tests.stuck", "stuck:2:451:60:1", 0)):
+        kind, *fields = fault.split(":")
+        fields = [int(field) for field in fields]
+        found = first_failure((kind, *fields[1:]))
+        if found is None:
+            raise SystemExit(f"memtest faults: {fault} passes the march; choose another")
+        element, address = found
+        first = 0x8000_0000 | fields[0] << 24 | element << 16 | address
+        case = {"name": name, "scenario": "two_tests", "model": "fault", "fault": fault, "sram": fields[0],
+                "flags": 1 << fields[0], "first": first, "mask": 0xFFFF_FFFF, "tready": READY_CYCLES,
+                "second_flags": 0, "second_first": 0}
+        if tests:
+            case["fault_tests"] = tests
+        else:
+            case["second_flags"] = 1 << fields[0]
+            case["second_first"] = first
+        cases.append(case)
     return cases
 
 
@@ -285,6 +310,10 @@ def run_case(case, design, simulator, out):
         plusargs += [f"+shots={case['shots']}", f"+partial_beats={case['partial_beats']}"]
     if "event_at" in case:
         plusargs += [f"+event_at={case['event_at']}", f"+event_length={case['event_length']}"]
+    if "fault_tests" in case:
+        plusargs.append(f"+mem_fault_tests={case['fault_tests']}")
+    if "second_flags" in case:
+        plusargs += [f"+second_flags={case['second_flags']:02x}", f"+second_first={case['second_first']:08x}"]
     plusargs.append("+period_ns=8.333")
     command = shlex.split(simulator) + options + ["--top", "memtest_tb", *map(str, design["sources"]), str(bench),
                                                   *map(str, models), *map(str, cell_models), *plusargs]

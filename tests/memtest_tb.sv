@@ -47,6 +47,8 @@ module memtest_tb;
     int          expected_tready;
     int          shots;
     int          partial_beats;
+    logic [7:0]  second_flags;
+    logic [31:0] second_first;
 
     // Results
     int    errors = 0;
@@ -466,6 +468,35 @@ module memtest_tb;
         end
     endtask
 
+    // Two tests, the second after the first's response, with no reset
+    // between them: the second response must give its own flags and first
+    // failure, so that flags or a first failure kept from the first test fail
+    task automatic run_two_tests();
+        int taken;
+        int ready;
+
+        send_test(taken);
+        wait_ready(taken, ready);
+        report_times(taken, ready);
+        repeat (200) @(negedge core_clk);
+        check_response(0, expected_flags, expected_first, first_mask);
+        if (response_headers.size() != 1) begin
+            miss($sformatf("%0d responses after the first test, expected 1", response_headers.size()));
+        end
+
+        start_cycle = -1;
+        end_cycle = -1;
+        @(negedge core_clk);
+        send_test(taken);
+        wait_ready(taken, ready);
+        report_times(taken, ready);
+        repeat (200) @(negedge core_clk);
+        check_response(1, second_flags, second_first, first_mask);
+        if (response_headers.size() != 2) begin
+            miss($sformatf("%0d responses after the second test, expected 2", response_headers.size()));
+        end
+    endtask
+
     // Core reset event_at cycles after the header, then a new test
     task automatic run_core_reset();
         int taken;
@@ -640,6 +671,12 @@ module memtest_tb;
         if (!$value$plusargs("partial_beats=%d", partial_beats)) begin
             partial_beats = 0;
         end
+        if (!$value$plusargs("second_flags=%h", second_flags)) begin
+            second_flags = 8'h00;
+        end
+        if (!$value$plusargs("second_first=%h", second_first)) begin
+            second_first = 32'h0000_0000;
+        end
         $display("memtest: scenario %s, flags %02h, first failure %08h under %08h, event at %0d for %0d",
                  scenario, expected_flags, expected_first, first_mask, event_at, event_length);
 
@@ -669,6 +706,7 @@ module memtest_tb;
             "core_reset": run_core_reset();
             "fabric_reset": run_fabric_reset();
             "test_mode": run_test_mode();
+            "two_tests": run_two_tests();
             default: miss($sformatf("unknown scenario %s", scenario));
         endcase
 

@@ -246,6 +246,35 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         end
     end
 
+    // Tests that the fault lasts, by +mem_fault_tests=N: the fault acts
+    // while this SRAM has seen fewer than N falls of A_BIST_EN, and in every
+    // test without the plus-argument or with N = 0
+    integer fault_tests;
+    integer tests_seen;
+    reg     bist_enable_before;
+
+    initial begin
+        if (!$value$plusargs("mem_fault_tests=%d", fault_tests)) begin
+            fault_tests = 0;
+        end
+        if (fault_tests < 0) begin
+            $fatal(1, "%m: malformed +mem_fault_tests=%0d", fault_tests);
+        end
+        tests_seen = 0;
+        bist_enable_before = 1'b0;
+    end
+
+    // A_BIST_EN changes only with an idle cycle on either side, so a fall
+    // seen at the next clock edge ends the test before any later access
+    always @(posedge A_CLK) begin
+        if (bist_enable_before === 1'b1 && A_BIST_EN === 1'b0) begin
+            tests_seen <= tests_seen + 1;
+        end
+        bist_enable_before <= A_BIST_EN;
+    end
+
+    wire fault_lasts = fault_tests == 0 || tests_seen < fault_tests;
+
     // Access, faults on the BIST port only
     reg        bist;
     reg [8:0]  address;
@@ -256,7 +285,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     reg        coupled;
 
     always @(posedge selected_clock) begin
-        bist = A_BIST_EN === 1'b1;
+        bist = A_BIST_EN === 1'b1 && fault_lasts;
         address = selected_address;
         mask = selected_mask;
         coupled = 0;
