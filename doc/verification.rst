@@ -672,7 +672,8 @@ Release 1.6 is verified with release 1.5's testbench, model and vectors as
 patched by ``memtest/tb.patch`` and ``memtest/model.patch``, and with an SRAM
 model of the project's own (``memtest/tb/``) that behaves as the kit's and
 adds one fault, named by the plus-argument ``+mem_fault``, to the accesses of
-the BIST port only. The patched checker takes the 0x04 frame and requires
+the BIST port only; ``+mem_fault_tests=N`` keeps the fault to the first N
+tests of its SRAM. The patched checker takes the 0x04 frame and requires
 revision 2 in every status header. The patched model runs the march of the
 interface specification on eight memories with the run's fault and gives the
 expected response, and stops on a fault whose response would depend on the
@@ -739,23 +740,29 @@ workload carries no test and measures 2,086 block cycles. All twelve runs,
 RTL, and the twelve in sign-off on the synthesized and routed netlists.
 
 The fault bench of the project's own (``make memtest-faults`` on the RTL,
-``make memtest-faults-gates`` on the routed netlist) runs 87 cases: without a
+``make memtest-faults-gates`` on the routed netlist) runs 91 cases: without a
 fault, nine fault kinds (stuck at 0 and 1, both transitions, decoder,
 coupling across words and within a word, mask bit stuck at 1 and at 0) in
 each SRAM, shots just before a test, core resets at seven points of a test
 among them the cycles next to each change of ``A_BIST_EN``, short and long
-fabric resets, and ``test_mode`` raised at two points. Each fault case
+fabric resets, ``test_mode`` raised at two points, and two tests with no
+reset between them in four cases: a fault in the first test alone in three
+SRAMs (stuck bit, decoder, coupling), whose second response must carry no
+flag and no first failure, and a stuck bit in both tests, which the second
+response must give again. Each fault case
 requires its SRAM's flag alone and, where the first failure does not depend
 on the SRAMs' contents before the test, its element and address. A monitor
 on every macro's pins fails any access next to a change of ``A_BIST_EN`` and
-any functional access while a store is under test. All 87 pass on the RTL
+any functional access while a store is under test. All 91 pass on the RTL
 and on the routed netlist of layout K9. The bench fails with a fault and no
 expected flag, with no fault and an expected flag, with one collar's flag
 tied to 0 (the nine cases of that SRAM), without the idle cycle at a test's
 start (all 87, from both the monitor and the wrapper's assertion), with
 ``test_mode`` no longer holding ``A_BIST_EN`` low, and with the bit-mask
 element's first form, whose second write could not show a mask bit stuck at
-1 on an even bit.
+1 on an even bit; with the collars' fail flags no longer cleared at a test's
+start (the four two-test cases) and with the first failure no longer cleared
+(the three with a fault in the first test alone).
 
 Sign-off's mutant check of ``hdm-1.6`` on the RTL, before layout, caught 26
 of 30 in the whole draw and 18 of 20 in control logic. No survivor lies in
@@ -960,8 +967,9 @@ Known gaps
   same rule on the routed netlist.
 - In release 1.6's twelve runs the fault of a run is the same in every test
   of that run, so a controller that kept the last test's flags or first
-  failure would give the same responses. Only a core reset clears them
-  between the fault bench's runs.
+  failure would give the same responses there. The project's fault bench
+  catches it with its two-test cases, on the RTL and the routed netlist;
+  sign-off's runs do not.
 - The power figures are the timer's, as sign-off's are, and the
   specification's limits were set from them. The timer weights each state of
   an SRAM's clock pin energy by the product of the enable, write and read

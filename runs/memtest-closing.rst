@@ -320,7 +320,11 @@ arctangent and restart cases and the fault bench on the routed netlist, the
 timing and test paths, the port paths, the SRAM sides, the clock trees, the
 spare report with its damaged copies, the reach tables
 (``runs/memtest-spare-report.txt``, ``runs/memtest-reach.txt``) and the
-test's power and drop (``runs/memtest-power.txt``), and all 15 passed.
+test's power and drop (``runs/memtest-power.txt``), and all 15 passed. The
+fault bench then gained four cases of two tests with no reset between them
+(a fault in the first test alone, and one in both); all 91 cases pass on
+the RTL and on K9's routed netlist, and the bench fails when the collars'
+flags or the first failure are no longer cleared at a test's start.
 ``make memtest-handoff`` built and checked the views (pin order equal to
 release 1.0's byte for byte, the abstract equal to release 1.4's but for
 the antenna figures of 325 pins, the timing views' port paths at most 15 ps
