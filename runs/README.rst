@@ -513,7 +513,8 @@ failing paths, the diagnosis and the fix of each run.
      - 04e6452
      - K8 with the shift enable's tree held through recovery; full sign-off
        with ``--record``, SIGNOFF PASS, 49.849 mW at the workload; routed
-       DEF MD5 c7681a39f1eb276d6703a27555d1b457
+       DEF MD5 c7681a39f1eb276d6703a27555d1b457, rebuilt byte for byte from
+       an empty build folder at 9f96653
      - +0.342
      - +3.038
      - 0

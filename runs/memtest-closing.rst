@@ -21,8 +21,10 @@ collar's gate and access registers in red and its compare registers in blue.
 Result
 ------
 
-Layout K9 (routed DEF MD5 c7681a39f1eb276d6703a27555d1b457, built by ``make memtest-gds`` at commit
-04e6452) meets every limit of the specification: SIGNOFF PASS with
+Layout K9 (routed DEF MD5 c7681a39f1eb276d6703a27555d1b457, built by ``make
+memtest-gds`` at commit 04e6452, and byte for byte again by ``make -j2
+memtest-gds`` into an empty build folder of a clean clone at commit 9f96653,
+in 2 min 49 s) meets every limit of the specification: SIGNOFF PASS with
 ``--record`` (``runs/signoff-1.6.txt``), every timing limit in both modes at all corners,
 0 overflow, 0 router violations, 0 antenna violations, DRC and LVS clean,
 and 49.849 mW at the workload at the typical corner against the
