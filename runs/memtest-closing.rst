@@ -29,7 +29,11 @@ in 2 min 49 s) meets every limit of the specification: SIGNOFF PASS with
 0 overflow, 0 router violations, 0 antenna violations, DRC and LVS clean,
 and 49.849 mW at the workload at the typical corner against the
 specification's 50.0 mW. The test itself takes 48.80 mW at the typical
-corner by the timer's figures, within the same limit.
+corner by the timer's figures, within the same limit. A trial of ``signoff
+run --release`` on K9 in the working build folder at commit 72551e7, with
+nothing else running, passed too (SIGNOFF PASS, 31 checks, the record
+within its bars, 829 s at 4 threads). The release run, from a clean
+checkout and over all seven configurations, has not been made.
 
 .. list-table::
    :header-rows: 1
