@@ -219,7 +219,7 @@ status.
        next header
      - discarded blocks, and discarded beats for those that follow
    * - write of an invalid value
-     - ignored, answered with the applied flag low
+     - no setting changed, answered with the applied flag low
      - invalid writes
 
 After every core reset the parser drops beats up to the next header beat.
@@ -250,11 +250,12 @@ Configuration
 A write packet is applied only between blocks. From the beat after its header
 the parser holds ``in_tready`` low until every block that was complete before
 the write has been processed and its frame written. Shots of an incomplete
-block received before the write are discarded, which counts as a discarded
-block. A valid write then takes effect, restarts the demodulator and sends its
-response. An invalid write changes nothing and does not restart the
-demodulator, but it waits and answers in the same way. The parser resumes in
-the cycle after the response has entered the output FIFO.
+block received before any write, valid or invalid, are discarded, which counts
+as a discarded block. A valid write then takes effect, restarts the
+demodulator and sends its response. An invalid write changes no setting and
+does not restart the demodulator itself, but it waits and answers in the same
+way. The parser resumes in the cycle after the response has entered the
+output FIFO.
 
 A status read is answered after every block that was complete when its header
 was accepted has been processed and its frame written, and before the
@@ -438,8 +439,9 @@ Every frame is a header beat followed by its data beats. The last beat has
 
 Unnamed bits are 0. The counters count from the last core reset and wrap. A
 status response takes the parser's counters from the cycle in which the
-read's header was accepted, and the cut-frame count from the cycle in which
-the response entered the FIFO.
+read's header was accepted, including a block that the read's header itself
+discards, and the cut-frame count from the cycle in which the response
+entered the FIFO.
 
 Status header from release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,9 +475,9 @@ A restart is counted at the input beat that causes it, in the parser's order:
   them (a write or memory test that cuts a shot packet discards a block and
   restarts once, at its header)
 
-The core reset sets the flag. A status read takes the flag and clears it
-together with the counters, as if at its header beat, so that every restart
-is reported by exactly one read. A restart caused by a beat accepted after a
+The core reset sets the flag. A status read takes the flag and clears it,
+as if at its header beat. It does not clear the counters. Every restart is
+thus reported by exactly one read. A restart caused by a beat accepted after a
 read's header is reported by the next read, also while the first read's
 response waits. The flag therefore depends on the input stream alone, and
 output backpressure never changes it.
@@ -629,8 +631,11 @@ Raw-trace bus
 ``raw_out_data``, ``raw_out_valid`` and ``raw_out_last`` equal ``raw_in_data``,
 ``raw_in_valid`` and ``raw_in_last`` two ``core_clk`` cycles earlier, through
 exactly two register stages. The bus has no backpressure and no other
-function in the block. While the core domain is in reset, ``raw_out_valid``
-and ``raw_out_last`` are low.
+function in the block. The pipe is released by the core reset's
+synchronizer, so ``raw_in_*`` sampled at the first two ``core_clk`` edges
+after ``core_rst_n`` rises is not passed on: ``raw_out_valid`` and
+``raw_out_last`` are low while the core domain is in reset and until the bus
+sampled at the third edge comes through.
 
 Resets
 ------
@@ -649,14 +654,19 @@ synchronizer on their own clock. ``test_mode`` bypasses both synchronizers.
        pending packets emptied, the demodulator restarted; ``in_tready`` and
        ``raw_out_valid`` low while in reset; after release the parser drops
        beats up to the next header
-     - the fabric side empties the FIFO; a beat already offered is kept until
-       it is taken; if that beat did not end its frame, one abort beat follows
+     - the fabric side empties the FIFO; the clear reaches it through two
+       ``fabric_clk`` stages, so the output register may still load beats at
+       the first two ``fabric_clk`` edges after ``core_rst_n`` falls; the beat
+       then offered is kept until it is taken; if that beat did not end its
+       frame, one abort beat follows
    * - ``fabric_rst_n`` alone
      - ``out_tvalid`` low while in reset; the output register is emptied
      - the core side empties the FIFO and treats it as full while the fabric
        is in reset, which stalls the processing side; the rest of a frame that
        was being written is dropped and counted as a cut frame, and writing
-       resumes with the next frame's header
+       resumes with the next frame's header. A step frame is being written
+       from the start of its block's processing, which takes about 2N
+       cycles; a block that only waits for its hand-over comes out whole
 
 Each reset reaches the other domain through a synchronizer that asserts and
 releases on that domain's clock, so the running domain sees the clear
