@@ -2358,6 +2358,18 @@ $(MEMTEST_HANDOFF)/hdm.lef: $(MEMTEST_STAMPS)-handoff.sha256
 		2>&1 | tee $(MEMTEST_FINAL)/handoff_antenna.log
 	python3 scripts/pin_order.py $(MEMTEST_FINAL)/route.def $(MEMTEST_HANDOFF)/hdm_pin_order.txt
 
+# Insertion delay of the scan enable's tree at both corners, on the routed
+# layout with the parasitics of its hand-off views
+.PHONY: memtest-scan-enable
+
+memtest-scan-enable: $(MEMTEST_HANDOFF)/hdm.lef
+	@mkdir -p $(MEMTEST_OWN)
+	for corner in slow fast; do \
+		SCAN_ENABLE_DEF=$(MEMTEST_FINAL)/route.def SCAN_ENABLE_SPEF=$(MEMTEST_HANDOFF)/hdm_$$corner.spef \
+			SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_OUT=$(MEMTEST_OWN)/scan_enable_$$corner.txt \
+			$(LAYOUT) scripts/scan_enable_delay.tcl 2>&1 | tee $(MEMTEST_OWN)/scan_enable_$$corner.log || exit 1; \
+	done
+
 # Own fault bench of release 1.6
 # Each fault class in each SRAM in turn, resets and test_mode in mid-test, on
 # the RTL and on the final netlist. Each run must flag its SRAM alone.

@@ -281,7 +281,7 @@ takes the memory-test packet (type 0x06) and has release 1.5's restart flag
 in ``[0]``. A block of an earlier release counts the packet as malformed. To
 run the test, send the single-beat packet and wait for the 0x04 frame, which
 follows every earlier frame. ``in_tready`` stays low from the beat after the
-header until the frame has entered the output FIFO, which takes 24,596
+header until the frame has entered the output FIFO, and is high again 24,596
 ``core_clk`` cycles (205 us at 120 MHz) after the header when no block is in
 flight. Bits ``[7:0]`` of the header give each SRAM's result, and the data
 beat gives the first failure's SRAM, march element and address. The
@@ -311,13 +311,17 @@ is kept. A core reset during the test ends it without a response.
      - keep: equal to release 1.0's
 
 The port budgets count from the clock arrivals that the ``.latency`` files
-give: on ``core_clk`` 2.00 to 2.25 ns at the slow corner and 0.85 to 0.99 ns
-at the fast one, and on ``fabric_clk`` 0.96 to 1.07 ns and 0.40 to 0.45 ns.
-The core clock arrives about 0.18 ns later than in release 1.4, so a chip
-that balances its clock to release 1.4's insertion delay must balance it to
-release 1.6's ``.latency`` files instead. The functional and shift views are
-at most 8 ps optimistic against sign-off (``make memtest-handoff`` on the
-first layout of release 1.6, ``scan_in[2]`` input setup at the slow corner).
+give, early to late: on ``core_clk`` 1.74 to 2.00 ns at the slow corner and
+0.76 to 0.86 ns at the fast one, and on ``fabric_clk`` 0.98 to 1.10 ns and
+0.42 to 0.49 ns (layout K9). The core registers' insertion delay is 1.765 to
+2.067 ns at the slow corner, 1.886 ns on average (release 1.4: 1.905 ns), and
+0.789 to 1.030 ns at the fast one, and the fabric registers' 1.015 to
+1.035 ns and 0.461 to 0.487 ns (clock report of layout K9,
+``runs/memtest-clocks.txt``). A chip that balances its clock to release 1.4's
+``.latency`` files must balance it to release 1.6's instead. The functional
+and shift views are at most 15 ps optimistic against sign-off (``make
+memtest-handoff`` on layout K9, ``fabric_rst_n`` in the shift mode's slow
+view).
 
 Release 1.3, the power-recovered block
 --------------------------------------
@@ -635,8 +639,7 @@ The views of the earlier hand-off read 0.980 ns setup at the slow corner and
      - the small top models the drivers
 
 ``scan_en`` and ``test_mode`` have no arcs in any view, because both modes hold
-them by case analysis. Time them at the top as static signals that settle
-before the first shift or capture edge.
+them by case analysis. Section Scan gives their timing.
 
 Resets
 ------
@@ -654,16 +657,20 @@ running. Either may be applied alone while the other domain runs.
      - At the ports of the other domain
    * - ``core_rst_n``
      - ``in_tready`` and ``raw_out_valid`` low while in reset, configuration
-       back to its reset values; after release the parser drops beats up to
-       the next header
-     - a beat already offered on ``out_*`` is kept until taken, and if it did
-       not end its frame, one abort beat (``out_tuser`` high) follows
+       back to its reset values; ``raw_in_*`` sampled at the first two
+       ``core_clk`` edges after release is not passed on; after release the
+       parser drops beats up to the next header
+     - the output register may still load beats at the first two
+       ``fabric_clk`` edges after ``core_rst_n`` falls; the beat then offered
+       on ``out_*`` is kept until taken, and if it did not end its frame, one
+       abort beat (``out_tuser`` high) follows
    * - ``fabric_rst_n``
      - ``out_tvalid`` low while in reset
      - the processing side stalls while the fabric is in reset, so
        ``in_tready`` falls once the trace store is full; the frame being
        written is dropped and counted as a cut frame, and frames resume with
-       the next frame's header
+       the next frame's header; a step frame is being written from the start
+       of its block's processing, about 2N cycles
 
 Scan
 ----
@@ -690,6 +697,17 @@ clock edge. ``test_mode`` bypasses the reset synchronizers so that the resets
 are controlled from the pins, and the clock gates pass the clock while
 ``scan_en`` is high. In functional operation both must be low. The scan ports'
 timing in shift mode is in the shift views.
+
+The block times neither the change of ``scan_en`` between shift and capture
+nor the release of the resets in test mode. ``scan_en`` reaches the scan
+enable pins (SCE) of the scan flops and clock gates through a buffer tree,
+at most 5.18 ns after the port at the slow corner and 1.97 ns at the fast one
+in release 1.6 (layout K9, the port driven by ``sg13g2_buf_4``,
+``runs/memtest-scan-enable.txt``). The tester therefore changes ``scan_en``
+at least that long before the next clock edge, sets ``test_mode`` before
+the first shift edge and keeps it steady through the test, and releases ``core_rst_n`` and ``fabric_rst_n`` between
+shift sequences, away from any clock edge, which is the rule that the shift
+mode's hold exception on the reset ports rests on.
 
 The chains test the logic between registers. They do not test the SRAM
 arrays, whose BIST inputs are tied off, and they do not observe the logic

@@ -526,4 +526,5 @@ failing paths, the diagnosis and the fix of each run.
        ``memtest-stall.rst``, ``memtest-test-paths.txt``,
        ``memtest-sram-edges.txt``, ``memtest-clocks.txt``,
        ``memtest-breakdown.txt``, ``memtest-power.txt``,
-       ``memtest-spare-report.txt``, ``memtest-reach.txt``
+       ``memtest-spare-report.txt``, ``memtest-reach.txt``,
+       ``memtest-scan-enable.txt``
