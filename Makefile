@@ -100,7 +100,8 @@ runs/routed.png: build/stamps/routed-picture.sha256
 ci: model-test cases bench place equivalence early floorplan-check eco-bench grade-bench grade-mutants \
 		grade-formal grade-products grade-early grade-equivalence power-bench power-mutants spare-bench \
 		spare-mutants survivors-bench metal-cases metal-bench metal-mutants metal-checker-fail \
-		metal-restart-mutants memtest-cases memtest-bench memtest-mutants memtest-faults
+		metal-restart-mutants memtest-cases memtest-bench memtest-mutants memtest-faults memtest-place \
+		memtest-equivalence memtest-early memtest-floorplan-check
 	@echo "ci: $(words $^) passed, 0 failed"
 
 model-test:
@@ -2182,6 +2183,23 @@ memtest-early: $(MEMTEST_FLOW)/place.def build/memtest/src.done
 memtest-equivalence: $(MEMTEST_FLOW)/place.def
 	$(EQUIVALENCE) $(MEMTEST_NETLIST) $(MEMTEST_FLOW)/place.v $(MEMTEST_DIR)/equivalence $(MEMTEST_RTL) 2>&1 \
 		| tee $(MEMTEST_DIR)/equivalence.log
+
+# Hold release 1.6's placed design to its floorplan and scan plan, with
+# release 1.0's outline and pins, the spare clusters in their places and each
+# self-test collar in front of its SRAM's control pins
+.PHONY: memtest-floorplan-check memtest-damage
+
+memtest-floorplan-check: $(MEMTEST_FLOW)/place.def build/flow/route.def
+	$(MEMTEST_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(MEMTEST_FLOW)/floorplan_check.log
+
+# See the placement checks, the equivalence and the floorplan check of
+# release 1.6 fail on damaged copies of their inputs
+memtest-damage: $(MEMTEST_FLOW)/place.def build/flow/route.def
+	MEMTEST_DIR=$(MEMTEST_DIR) FLOW_SETTINGS=$(MEMTEST_SETTINGS) CTS_OPTIONS="$(SPARE_CTS_OPTIONS)" \
+		ESTIMATE_RULES=$(SPARE_ESTIMATE_RULES) LAYOUT='$(LAYOUT)' EQUIVALENCE='$(EQUIVALENCE)' \
+		python3 -u scripts/memtest_damage.py \
+		--out $(MEMTEST_DIR)/damage --memtest-dir $(MEMTEST_DIR) --settings $(MEMTEST_SETTINGS) \
+		--sdc $(MEMTEST_SDC) --rtl $(MEMTEST_RTL) 2>&1 | tee $(MEMTEST_DIR)/damage.log
 
 # Sign-off of release 1.6
 # The frozen table compares the outline, pins and pin order with release

@@ -290,6 +290,195 @@ foreach name [dict keys $flop_clock] {
 }
 report "eight scan chains over [dict size $flop_clock] flops" $misses
 
+# Keep the outline and signal pins of the layout that the configuration
+# takes its pins from
+# Each signal pin must have the same layer, shape and place as there, and
+# the die the same corners.
+if {[info exists pins_from]} {
+    set misses {}
+    if {![file exists $pins_from]} {
+        lappend misses "$pins_from, whose pins the configuration keeps, is missing"
+    } else {
+        set source [open $pins_from]
+        set text [read $source]
+        close $source
+        if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> from_units]
+                || ![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> dx0 dy0 dx1 dy1]
+                || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+            error "floorplan check: cannot read the units, die area or pins of $pins_from"
+        }
+        set scale [expr {double($dbu) / $from_units}]
+        set kept_die [lmap value [list $dx0 $dy0 $dx1 $dy1] {expr {round($value * $scale)}}]
+        set placed_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+        if {$kept_die ne $placed_die} {
+            lappend misses "die ($placed_die) differs from $pins_from ($kept_die)"
+        }
+        set kept {}
+        foreach entry [regexp -all -inline {\- [^;]+;} $section] {
+            if {![regexp {USE SIGNAL} $entry]} {
+                continue
+            }
+            if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+                    $entry -> name layer x0 y0 x1 y1 x y]} {
+                error "floorplan check: cannot read the entry of [lindex $entry 1] in $pins_from"
+            }
+            dict set kept [string map {\\ {}} $name] [list $layer \
+                [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+                [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]]
+        }
+        set compared 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set name [string map {\\ {}} [$bterm getName]]
+            set shapes {}
+            foreach bpin [$bterm getBPins] {
+                foreach pin_box [$bpin getBoxes] {
+                    lappend shapes [list [[$pin_box getTechLayer] getName] \
+                        [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+                }
+            }
+            incr compared
+            if {![dict exists $kept $name]} {
+                lappend misses "$name is not a signal pin of $pins_from"
+            } elseif {$shapes ne [list [dict get $kept $name]]} {
+                lappend misses "$name is [join $shapes {, }], not [dict get $kept $name] as in $pins_from"
+            }
+            dict unset kept $name
+        }
+        foreach name [dict keys $kept] {
+            lappend misses "$name of $pins_from is missing"
+        }
+    }
+    report "outline and $compared signal pins as in $pins_from" $misses
+}
+
+# Hold every spare cluster fixed in its planned place
+# A cluster's cells fill rows of up to spare_row_width from its south-west
+# corner, half a width west and one and a half rows south of the centre that
+# the configuration gives (flow/spares.tcl).
+if {[info exists spare_places]} {
+    set misses {}
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set width [expr {round($spare_row_width * $dbu)}]
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_clusters\\?\[(\d+)\\?\]\.cluster_cells\.} [$inst getName] -> cluster]} {
+            dict lappend clusters $cluster $inst
+        }
+    }
+    if {[dict size $clusters] * 2 != [llength $spare_places]} {
+        lappend misses "[dict size $clusters] clusters in the design, [expr {[llength $spare_places] / 2}] places"
+    }
+    set spare_count 0
+    dict for {cluster insts} $clusters {
+        if {2 * $cluster + 1 >= [llength $spare_places]} {
+            lappend misses "cluster $cluster has no place"
+            continue
+        }
+        lassign [lrange $spare_places [expr {2 * $cluster}] [expr {2 * $cluster + 1}]] center_x center_y
+        set x0 [expr {round(($center_x - $spare_row_width / 2.0) * $dbu)}]
+        set y0 [expr {round($center_y * $dbu) - 3 * $row_height / 2}]
+        set west {}
+        set east {}
+        set south {}
+        set north {}
+        foreach inst $insts {
+            incr spare_count
+            if {![$inst isFixed]} {
+                lappend misses "[$inst getName] is not fixed"
+            }
+            set box [$inst getBBox]
+            lappend west [$box xMin]
+            lappend east [$box xMax]
+            lappend south [$box yMin]
+            lappend north [$box yMax]
+        }
+        set west [tcl::mathfunc::min {*}$west]
+        set east [tcl::mathfunc::max {*}$east]
+        set south [tcl::mathfunc::min {*}$south]
+        if {$west < $x0 - $site_width || $east > $x0 + $width || $south > $y0 || $south <= $y0 - $row_height} {
+            lappend misses [format "cluster %d spans x %.2f to %.2f um from y %.2f um, planned from (%.2f, %.2f) um" \
+                $cluster [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] \
+                [expr {$south / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+        }
+    }
+    report "$spare_count cells of [dict size $clusters] spare clusters fixed in their places" $misses
+}
+
+# Hold each self-test collar in its fence in front of its SRAM's control pins
+# The box is the one that flow/memtest_fences.tcl draws: collar_fence's span
+# along the pin edge, and its rows after the free rows beyond the SRAM's pin
+# halo of 2 um.
+if {[info exists collar_fence]} {
+    set misses {}
+    lassign $collar_fence collar_west collar_east collar_free_rows collar_rows
+    set pin_halo 2.0
+    set rows [$block getRows]
+    set row_height [expr {[[[lindex $rows 0] getSite] getHeight] / double($dbu)}]
+    set site_width [expr {[[[lindex $rows 0] getSite] getWidth] / double($dbu)}]
+    set core_x0 [expr {[$core xMin] / double($dbu)}]
+    set core_y0 [expr {[$core yMin] / double($dbu)}]
+    set members {
+        gate.gate
+        bist_enable bist_access bist_write bist_read
+        bist_address[0] bist_address[1] bist_address[2] bist_address[3] bist_address[4]
+        bist_address[5] bist_address[6] bist_address[7] bist_address[8]
+        bit_even bit_odd mask_bit_even mask_bit_odd
+    }
+    set collar_cells [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        regsub {\$_DFF_\w+$} $name {} name
+        if {[regexp {^(.*)\.collar\.(.*)$} $name -> prefix member]} {
+            dict set collar_cells $prefix $member $inst
+        }
+    }
+    set collar_count 0
+    foreach inst $srams {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^(.*)\.sram\.memory$} $name -> prefix]} {
+            lappend misses "SRAM $name has no collar"
+            continue
+        }
+        incr collar_count
+        set box [$inst getBBox]
+        set macro_x0 [expr {[$box xMin] / double($dbu)}]
+        set x0 [expr {$core_x0 + round(($macro_x0 + $collar_west - $core_x0) / $site_width) * $site_width}]
+        set x1 [expr {$core_x0 + round(($macro_x0 + $collar_east - $core_x0) / $site_width) * $site_width}]
+        if {[$inst getOrient] eq "MX"} {
+            set edge [expr {[$box yMax] / double($dbu)}]
+            set first [expr {$core_y0 + ceil(($edge + $pin_halo - $core_y0) / $row_height - 1e-6) * $row_height}]
+            set y0 [expr {$first + $collar_free_rows * $row_height}]
+            set y1 [expr {$y0 + $collar_rows * $row_height}]
+        } else {
+            set edge [expr {[$box yMin] / double($dbu)}]
+            set first [expr {$core_y0 + floor(($edge - $pin_halo - $core_y0) / $row_height + 1e-6) * $row_height}]
+            set y1 [expr {$first - $collar_free_rows * $row_height}]
+            set y0 [expr {$y1 - $collar_rows * $row_height}]
+        }
+        set tolerance [expr {0.5 / $dbu}]
+        foreach member $members {
+            if {![dict exists $collar_cells $prefix $member]} {
+                lappend misses "$prefix.collar.$member is missing"
+                continue
+            }
+            set cell [[dict get $collar_cells $prefix $member] getBBox]
+            set cx0 [expr {[$cell xMin] / double($dbu)}]
+            set cy0 [expr {[$cell yMin] / double($dbu)}]
+            set cx1 [expr {[$cell xMax] / double($dbu)}]
+            set cy1 [expr {[$cell yMax] / double($dbu)}]
+            if {$cx0 < $x0 - $tolerance || $cx1 > $x1 + $tolerance || $cy0 < $y0 - $tolerance || $cy1 > $y1 + $tolerance} {
+                lappend misses [format "%s.collar.%s at (%.2f, %.2f) um lies outside x %.2f to %.2f um, y %.2f to %.2f um" \
+                    $prefix $member $cx0 $cy0 $x0 $x1 $y0 $y1]
+            }
+        }
+    }
+    report "$collar_count self-test collars in front of their SRAMs' control pins" $misses
+}
+
 # Keep every pin and shape off TopMetal2
 set top_layer [$tech findLayer TopMetal1]
 set top_level [$top_layer getRoutingLevel]
