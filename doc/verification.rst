@@ -779,6 +779,26 @@ controller's unreachable ``default`` aside), crossings and the four-state
 reset simulation pass on layout K9. Scan shift passes through all eight
 chains, with the controller's and the collars' registers in the core chains.
 
+CI synthesizes and places release 1.6 (``make memtest-place``, whose stage
+checks the constraints, endpoints, macros and supplies), proves the placed
+netlist equal to its RTL (``make memtest-equivalence``), runs sign-off's early
+check on that placement (``make memtest-early``) and holds it to its floorplan
+and scan plan (``make memtest-floorplan-check``). The floorplan check judges
+release 1.0's items and, from release 1.6's settings, release 1.0's outline
+and its 386 signal pins as in release 1.0's routed DEF, the 57 spare clusters
+fixed in their places and each collar's 17 access registers and clock gate inside
+the fence in front of its SRAM's control pins. ``make memtest-damage``, which
+CI does not run, sees each of these fail on a damaged input: the floorplan
+check on placed DEFs with an SRAM moved to a third column (which also fails
+the keep-out and collar items), a collar register moved 80 um west, a spare
+cell moved 150 um east, a spare cell no longer fixed and a pin moved by 3 um;
+the equivalence on the RTL with a collar's odd and even write data bits
+swapped, reported as a difference; and the placement stage on constraints
+with a false path to a pin that does not exist. ``make memtest-early`` was
+seen once to fail on a placed DEF with the port ``out_tready`` renamed, where
+sign-off's ``sdc`` and ``constrained`` checks failed and make stopped; the
+project does not test the sign-off command's checks further.
+
 Known gaps
 ----------
 
