@@ -676,20 +676,33 @@ Scan
 ----
 
 Every register is a scan flop, in eight chains from ``scan_in[i]`` to
-``scan_out[i]``.
+``scan_out[i]``: chains 0 to 6 on ``core_clk`` and chain 7 on
+``fabric_clk``. Their lengths differ by release:
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Clock
-     - Flops
-   * - 0 to 6
-     - ``core_clk``
-     - 923 or 924 each (6,464 in all)
-   * - 7
-     - ``fabric_clk``
+   * - Release
+     - Chains 0 to 6, flops each
+     - Chain 7, flops
+   * - 1.0
+     - 923 or 924
      - 66
+   * - 1.1
+     - 923 to 947 (release 1.0's order, chain 1 longer)
+     - 66
+   * - 1.2, 140 MHz
+     - 1,003 or 1,004
+     - 66
+   * - 1.3
+     - 928 or 929
+     - 66
+   * - 1.4 and 1.5
+     - 963 or 964
+     - 75
+   * - 1.6
+     - 1,009 or 1,010
+     - 75
 
 To shift, hold ``test_mode`` and ``scan_en`` high and clock both clocks at up to
 25 MHz. To capture, hold ``test_mode`` high, take ``scan_en`` low and give one
@@ -709,16 +722,19 @@ the first shift edge and keeps it steady through the test, and releases ``core_r
 shift sequences, away from any clock edge, which is the rule that the shift
 mode's hold exception on the reset ports rests on.
 
-The chains test the logic between registers. They do not test the SRAM
-arrays, whose BIST inputs are tied off, and they do not observe the logic
-whose cone ends at an SRAM input pin. Of the 2,272 SRAM input pins, 1,592 are
-tied and 8 are clocks. The other 672 (84 for each SRAM) end cones that scan
-does not observe: 620 are driven by a register through buffers alone (data,
-masks, write enable and half of the address pins) and 52 through logic gates
-(address, ``A_MEN``, ``A_REN``), as ``make sram-cones`` counts on the routed
-netlist. The read data of an SRAM is not controlled by scan either, so the
-logic from the SRAM outputs to the next registers is tested only through
-functional reads.
+The chains test the logic between registers, not the SRAM arrays, and they
+do not observe the logic whose cone ends at an SRAM input pin. Up to release
+1.5 the SRAMs' BIST inputs are tied off. In release 1.6 the self-test's
+collars drive them and ``test_mode`` holds ``A_BIST_EN`` at 0, so shift and
+capture never switch an SRAM's ports over to the BIST pins, and the arrays
+are tested by the memory self-test. In release 1.0, of the 2,272 SRAM input
+pins, 1,592 are tied and 8 are clocks. The other 672 (84 for each SRAM) end
+cones that scan does not observe: 620 are driven by a register through
+buffers alone (data, masks, write enable and half of the address pins) and 52
+through logic gates (address, ``A_MEN``, ``A_REN``), as ``make sram-cones``
+counts on release 1.0's routed netlist. The read data of an SRAM is not
+controlled by scan either, so the logic from the SRAM outputs to the next
+registers is tested only through functional reads.
 
 Known gaps
 ----------
